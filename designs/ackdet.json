@@ -1,0 +1,74 @@
+{
+  "top": "ackdet",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/antenna/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "radio_clk",
+      "period_ns": 101.725,
+      "target_ns": 101.725
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "radio_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ackdet_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=channels +radio_ns=20",
+      "+test=resets +radio_ns=20",
+      "+test=reconfig +radio_ns=20",
+      "+test=burst"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ackdet_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "ackdet_antenna"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ackdet/config.mk",
+    "sdc": [
+      "flow/ackdet/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fingers_carried",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

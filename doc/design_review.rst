@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own
+hazards. Each finding below has a failing case, and the plan was changed as the fix column says. A second set of
+cases, found later by reading the plan against the requirements, is entered in the same way (S1 and S2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With both FIFO pointers at 5, a radio reset clears the write pointer alone. The core side reads an
+       occupancy of 11, writes stale words into every lane buffer, and the write address runs ahead of chip time.
+       A core reset alone lets the radio side fill the FIFO behind a port in reset.
+     - serious
+     - The FIFO is reset as one unit: each reset is synchronized into the other domain and both sides are held
+       until both are out. Capture discards samples until the core side and its clearing sweep are ready, and
+       every finger is cleared after either reset.
+     - bench runs ``reset_core`` and ``reset_radio``
+   * - R2
+     - A lane loads finger 17 at cycle 1 and stores it at cycle 41. A write of a new delay and code state at
+       cycle 20 is overwritten by the store, and a load between the two words of a write mixes old and new
+       words. In the top a threshold written while a result's read-modify-write is in flight is lost the same way.
+     - serious
+     - A finger write waits until no lane holds the finger, and its two words take consecutive port cycles that
+       nothing splits. USER packets pass the combiner's pipeline and its per-user hazard check.
+     - bench run ``reconfig``
+   * - R3
+     - ``dec_ready`` held low across a group boundary fills the queue, stalls the combiner, stops the result
+       credits and then the lanes. The radio cannot be paused, so undespread chips are overwritten.
+     - serious
+     - The combiner never waits for the decision queue. The queue holds one group's decisions and on overflow
+       drops a decision and flags the next word.
+     - bench run ``decisions``
+   * - R4
+     - With every flop on a chain, the reset synchronizer stages shift chain data onto the distributed resets,
+       and every 0 that passes clears the domain, so no chain can be flushed.
+     - serious
+     - With ``test_mode`` at 1 the distributed resets come from the reset pins, which are held inactive in
+       shift, and the synchronizer stages stay off the chains.
+     - scan shift simulation through every chain, and a test-mode crossing entry (after scan insertion)
+   * - R5
+     - Two fingers of one user 20 chips apart deliver results of groups n and n + 1 interleaved, so no single
+       close instant is right, and a result can be lost between the close's read and clear. The top had no
+       chip-time reference for the boundary.
+     - serious
+     - Each context carries a group and batch, each result its group and repetition, each partition sends a
+       chip-time marker 768 chips after each boundary, and each user word keeps current and next group sums.
+       Closes and results share one hazard-checked pipeline.
+     - bench run ``spread``
+   * - R6
+     - A short PN pair (30 bits), long-code state and mask (42 each), delay and user need 130 bits before the
+       pilot estimate, above the finger's two words. A mask table in flops would cost about 2,700 scan flops.
+     - moderate
+     - The long-code state is stored in the shifted form whose bit 0 is the masked code, so no mask is stored.
+     - bench run ``masks``
+   * - R7
+     - If the queue advances on a copy of ``dec_ready`` delayed by a cycle, a word taken at edge k is offered
+       again at k + 1 and taken twice, or a word is lost when ready falls.
+     - moderate
+     - The output register at the east pins advances when ``dec_valid`` and ``dec_ready`` are high at one edge.
+     - bench run ``decisions``
+   * - R8
+     - At a width of 2,080 um the keep-out starts at 1,664 um and the partitions end at 1,640 um, so about 110
+       east-edge nets of ``u_antenna0`` have about 92 vertical tracks and no room for repeaters.
+     - serious
+     - The top is widened to leave a gap of about 90 um beside ``u_antenna0``.
+     - global route of the top without overflow, and the floorplan check of the keep-out
+   * - R9
+     - SRAM address and data pins need 0.85 to 1.05 ns of hold at the slow corner, which registers at the pins
+       miss by about 0.8 ns, or about 2,000 delay cells across the block.
+     - moderate
+     - The clock tree clocks each SRAM about 0.8 ns ahead of its registers, which also helps the read path.
+     - timing after the clock tree at both levels, slow and fast, with hold
+   * - R10
+     - 2.6 ns inside plus 6.1 ns outside is 8.7 ns, above the 8.695 ns period, with nothing left for uncertainty.
+     - minor
+     - The budget gives 6.1 ns outside and 2.345 ns inside after the 0.25 ns uncertainty.
+     - the budget table, before and after its revision
+   * - R11
+     - TopMetal2 runs horizontally like the Metal1 rails, so a TopMetal2-only grid has no crossings for vias to
+       the top's own cells.
+     - minor
+     - TopMetal1 straps in the top's own cell areas, below TopMetal2.
+     - the grid and drop checks of the top
+   * - S1
+     - The searcher rewrites finger 7 with code states for the batch at chip 1,280 while a lane holds it for that
+       batch. The write waits for the store, after which the next batch starts at chip 1,408 with the codes of
+       chip 1,280, and the finger despreads noise. Had the write come just before the load, it would have worked.
+     - serious
+     - Every finger write names the sample time (``start``), group and batch at which its code states are valid.
+       The finger resumes exactly there. A write whose batch is more than 1,000 samples old when a lane loads it
+       disables the finger.
+     - bench run ``start_chip``
+   * - S2
+     - Ready crosses into ``radio_clk`` through a synchronizer in each partition and rises near a strobe, so one
+       partition packs sample n first and another n + 1. Their buffers and boundaries differ by half a chip until
+       the next reset, and the searcher cannot tell which sample became chip 0.
+     - serious
+     - Each partition counts strobes from the release of the one synchronized radio reset, discarded samples
+       included, and a core reset does not disturb the count. Each word carries its word number into the core
+       side, so chip time is the same in all four partitions and is defined at the ports.
+     - bench run ``start_chip``
