@@ -1,0 +1,20 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in)
+      stages <= 2'b00;
+    else
+      stages <= {stages[0], 1'b1};
+  end
+
+  // scan shifting would otherwise pulse the reset it distributes
+  assign rst_n_out = test_mode ? rst_n_in : stages[1];
+
+endmodule

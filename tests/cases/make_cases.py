@@ -1,0 +1,956 @@
+#!/usr/bin/env python3
+import argparse
+import dataclasses
+import math
+import pathlib
+import random
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import ackdet_model as model  # noqa: E402
+from ackdet_model import Window  # noqa: E402
+
+CORE_NS = 8.695
+RADIO_NS = 101.725
+IMMEDIATE = 0xFFFFFF
+
+EVENT_CFG = 1
+EVENT_DEADLINE = 2
+EVENT_CORE_RESET = 3
+EVENT_RADIO_RESET = 4
+EVENT_DEC_READY = 5
+EVENT_CFG_GAPS = 6
+EVENT_END = 7
+
+READY_LOW, READY_HIGH, READY_TOGGLE, READY_RANDOM = range(4)
+
+
+# signal
+
+@dataclasses.dataclass
+class Transmitter:
+    user: int
+    long_code: int
+    pilot: int
+    ack: int
+    symbols: tuple  # ACK symbol of each group: +1, -1 or 0
+
+
+@dataclasses.dataclass
+class Path:
+    antenna: int
+    transmitter: int
+    delay: int
+    gain_i: int
+    gain_q: int
+    off_weight: int = 1
+
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def code_bits(state, taps, width, chips):
+    bits = np.empty(chips, dtype=np.int64)
+    for c in range(chips):
+        bits[c] = state & 1
+        state = model.step(state, taps, width)
+    return bits
+
+
+def code_states(state, taps, width, chips):
+    states = [0] * chips
+    for c in range(chips):
+        states[c] = state
+        state = model.step(state, taps, width)
+    return states
+
+
+def symbol_code(symbols):
+    code = 0
+    for group, symbol in enumerate(symbols):
+        code |= {0: 0, 1: 1, -1: 3}[symbol] << (2 * group)
+    return code
+
+
+def synthesize(case):
+    """Samples of every antenna, as the bench builds them from the case's signal table."""
+    length = case.length
+    chips = length // 2 + 1
+    pn_i = code_bits(case.pn_i, model.PN_I_TAPS, model.PN_WIDTH, chips)
+    pn_q = code_bits(case.pn_q, model.PN_Q_TAPS, model.PN_WIDTH, chips)
+    c = np.arange(chips)
+    walsh = 1 - 2 * (c >> 2 & 1)
+    transmitted = []
+    for transmitter in case.transmitters:
+        long_bits = code_bits(transmitter.long_code, model.LONG_CODE_TAPS, model.LONG_CODE_WIDTH, chips)
+        symbols = np.array([transmitter.symbols[g % 16] for g in range(chips // model.GROUP_CHIPS + 1)])
+        amplitude = transmitter.pilot + transmitter.ack * symbols[c // model.GROUP_CHIPS] * walsh
+        transmitted.append((amplitude * (1 - 2 * (pn_i ^ long_bits)), amplitude * (1 - 2 * (pn_q ^ long_bits))))
+    streams = []
+    for antenna in range(model.ANTENNAS):
+        total_i = np.zeros(length, dtype=np.int64)
+        total_q = np.zeros(length, dtype=np.int64)
+        for path in case.paths:
+            if path.antenna != antenna or path.delay >= length:
+                continue
+            offset = np.arange(length - path.delay)
+            chip = offset >> 1
+            weight = np.where(offset & 1, path.off_weight, 1)
+            tx_i, tx_q = transmitted[path.transmitter]
+            total_i[path.delay:] += weight * (path.gain_i * tx_i[chip] - path.gain_q * tx_q[chip])
+            total_q[path.delay:] += weight * (path.gain_i * tx_q[chip] + path.gain_q * tx_i[chip])
+        noise_i = np.zeros(length, dtype=np.int64)
+        noise_q = np.zeros(length, dtype=np.int64)
+        state, bits = case.noise_seeds[antenna], case.noise_bits
+        mask = (1 << bits) - 1
+        for t in range(length):
+            state = xorshift(state)
+            noise_i[t] = (state & mask) - (state >> bits & mask)
+            noise_q[t] = (state >> 2 * bits & mask) - (state >> 3 * bits & mask)
+        value_i = np.clip((total_i >> case.shift) + noise_i, -128, 127)
+        value_q = np.clip((total_q >> case.shift) + noise_q, -128, 127)
+        streams.append(((value_i & 0xFF) << 8 | (value_q & 0xFF)).astype(np.int64))
+    return streams
+
+
+def checksum(stream):
+    value = 2166136261
+    for sample in stream:
+        value = ((value ^ int(sample)) * 16777619) & 0xFFFFFFFF
+    return value
+
+
+# case
+
+@dataclasses.dataclass
+class Epoch:
+    length: int = 0
+    clears: list = dataclasses.field(default_factory=list)       # (window, ready)
+    finger_writes: dict = dataclasses.field(default_factory=dict)  # (antenna, index): [(window, finger)]
+    user_writes: list = dataclasses.field(default_factory=list)
+    resets: list = dataclasses.field(default_factory=list)      # (window, phase)
+    phase_ends: dict = dataclasses.field(default_factory=dict)
+    ready_modes: list = dataclasses.field(default_factory=list)  # (time, mode)
+    first_phase: int = 0
+
+
+# Latencies that the cases assume, in core cycles. A due finger waits at most one scheduler pass and the
+# queue ahead of it, so 1,500 cycles covers a light load, and the 9,600 cycles that 256 fingers due at once
+# take are added for a full partition. The bench fails a packet that is taken later than the cases assume.
+SERVICE_CYCLES = 1500
+FULL_LOAD_CYCLES = 9600 + SERVICE_CYCLES
+CLOSE_CYCLES = 400
+WRITE_CYCLES = 400
+SWEEP_CYCLES = 700
+DRAIN_CYCLES = 800
+WORD_CYCLES = 3
+
+
+class Case:
+    def __init__(self, name, radio_ns, seed, service_cycles=SERVICE_CYCLES):
+        self.name = name
+        self.radio_ns = radio_ns
+        self.random = random.Random(seed)
+        self.sample_ns = 4 * radio_ns
+        self.timing = model.Timing(service=self.samples(service_cycles), close=self.samples(CLOSE_CYCLES),
+                                   write=self.samples(WRITE_CYCLES), ready=self.samples(SWEEP_CYCLES) + 2,
+                                   drain=self.samples(DRAIN_CYCLES))
+        self.pn_i = 0x2D5B
+        self.pn_q = 0x4A37
+        self.shift = 6
+        self.noise_bits = 1
+        self.noise_seeds = [0x1F2E3D4C, 0x5A6B7C8D, 0x13572468, 0x2468ACE1]
+        self.transmitters = []
+        self.paths = []
+        self.events = []
+        self.epochs = [Epoch()]
+        self.phase = 0
+        self.figures = None
+        self.drop = None
+        self.watchdog_ns = 0
+        self.initial_phases = (2, 2, 2, 2)
+        self.epochs[0].clears.append((Window(0, 0), self.timing.ready))
+        self.epochs[0].ready_modes.append((0, READY_HIGH))
+        self.reset_end = self.samples(80)
+        self.queue_free = self.samples(SWEEP_CYCLES)
+
+    # units
+
+    def samples(self, cycles):
+        return math.ceil(cycles * CORE_NS / self.sample_ns)
+
+    @property
+    def epoch(self):
+        return self.epochs[-1]
+
+    @property
+    def length(self):
+        return max(epoch.length for epoch in self.epochs) + 8
+
+    # signal
+
+    def transmitter(self, user, pilot, ack, symbols, long_code=None):
+        if long_code is None:
+            long_code = self.random.getrandbits(42) | 1
+        self.transmitters.append(Transmitter(user, long_code, pilot, ack, tuple(symbols) + (0,) * (16 - len(symbols))))
+        return len(self.transmitters) - 1
+
+    def path(self, antenna, transmitter, delay, gain=None, magnitude=40, off_weight=1):
+        if gain is None:
+            angle = self.random.uniform(0, 2 * math.pi)
+            gain = (round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle)))
+        self.paths.append(Path(antenna, transmitter, delay, gain[0], gain[1], off_weight))
+        return self.paths[-1]
+
+    def prepare_codes(self, chips):
+        self.pn_i_states = code_states(self.pn_i, model.PN_I_TAPS, model.PN_WIDTH, chips)
+        self.pn_q_states = code_states(self.pn_q, model.PN_Q_TAPS, model.PN_WIDTH, chips)
+        self.long_states = [code_states(t.long_code, model.LONG_CODE_TAPS, model.LONG_CODE_WIDTH, chips)
+                            for t in self.transmitters]
+
+    def finger(self, path, group, batch, user=None, pilot=(0, 0), enable=1):
+        chip = model.GROUP_CHIPS * group + model.BATCH_CHIPS * batch
+        transmitter = self.transmitters[path.transmitter]
+        return model.Finger(enable=enable, pn_i=self.pn_i_states[chip], pn_q=self.pn_q_states[chip],
+                            user=transmitter.user if user is None else user, group=group % 16, batch=batch,
+                            start=(2 * chip + path.delay) % model.START_MODULUS,
+                            long_code=self.long_states[path.transmitter][chip], pilot_i=pilot[0], pilot_q=pilot[1])
+
+    # events
+
+    def event(self, time, opcode, argument=0):
+        order = -1 if time == IMMEDIATE else time
+        self.events.append((len(self.epochs) - 1, order, len(self.events), time, opcode, argument))
+
+    def send(self, time, words, slack=0):
+        for word in words:
+            self.event(time, EVENT_CFG, word)
+        if time == IMMEDIATE:
+            time = 0
+        start = max(time, self.queue_free)
+        self.queue_free = start + self.samples(WORD_CYCLES * len(words) + 4 + slack)
+        deadline = self.queue_free + self.samples(40)
+        self.event(self.events[-1][3], EVENT_DEADLINE, deadline)
+        return Window(max(time, self.reset_end + 1), deadline + self.timing.write)
+
+    def write_finger(self, time, antenna, index, finger, slack=0):
+        words = model.finger_packet(antenna, index, finger)
+        window = self.send(time, words, slack)
+        written = model.Finger.from_words(words[1] << 32 | words[2], words[3] << 32 | words[4])
+        self.epoch.finger_writes.setdefault((antenna, index), []).append((window, written))
+        return window
+
+    def write_user(self, time, user, active, threshold, setpoint):
+        window = self.send(time, model.user_packet(user, active, threshold, setpoint))
+        self.epoch.user_writes.append((window, user, active, threshold, setpoint, self.phase))
+        return window
+
+    def dec_ready(self, time, mode):
+        self.event(time, EVENT_DEC_READY, mode)
+        self.epoch.ready_modes.append((-1 if time == IMMEDIATE else time, mode))
+
+    def cfg_gaps(self, time, level):
+        self.event(time, EVENT_CFG_GAPS, level)
+
+    def core_reset(self, time, hold_cycles=40):
+        # words still queued at the reset are taken once the top's sweep is over
+        delay = self.samples(hold_cycles + SWEEP_CYCLES) + 1
+        epoch = len(self.epochs) - 1
+        self.events = [event[:5] + (event[5] + delay,) if event[0] == epoch and event[4] == EVENT_DEADLINE
+                       and event[5] >= time else event for event in self.events]
+        self.event(time, EVENT_CORE_RESET, hold_cycles)
+        self.epoch.phase_ends[self.phase] = time
+        self.phase += 1
+        release = time + self.samples(hold_cycles) + 1
+        self.reset_end = release + self.samples(80)
+        self.epoch.resets.append((Window(time, self.reset_end), self.phase - 1))
+        self.epoch.clears.append((Window(time, release), release + self.timing.ready))
+        self.queue_free = release + self.samples(SWEEP_CYCLES)
+        self.dec_ready(time, READY_HIGH)
+
+    def radio_reset(self, time, hold_edges=6, phases=(0, 0, 0, 0)):
+        """Strobe phase k puts the first strobe after the release on radio edge k + 1."""
+        argument = hold_edges << 8 | sum(phase << (2 * antenna) for antenna, phase in enumerate(phases))
+        self.event(time, EVENT_RADIO_RESET, argument)
+        self.epoch.length = max(self.epoch.length, time)
+        self.epoch.phase_ends[self.phase] = time
+        self.phase += 1
+        self.epochs.append(Epoch(first_phase=self.phase))
+        self.epoch.clears.append((Window(0, 0), self.timing.ready))
+        self.reset_end = self.samples(80)
+        self.queue_free = self.samples(SWEEP_CYCLES)
+        self.dec_ready(IMMEDIATE, READY_HIGH)
+
+    def end(self, time):
+        self.epoch.length = max(self.epoch.length, time)
+        self.epoch.phase_ends[self.phase] = time
+        self.event(time, EVENT_END)
+        self.watchdog_ns = int(sum(epoch.length for epoch in self.epochs) * self.sample_ns * 1.5 + 200_000)
+
+    # model
+
+    def delivered(self, epoch):
+        def check(phase, time):
+            end = epoch.phase_ends.get(phase)
+            if end is None:
+                return False
+            modes = sorted(epoch.ready_modes)
+            level = READY_HIGH
+            start = None
+            for moment, mode in modes:
+                if moment <= time:
+                    level = mode
+            if level != READY_LOW:
+                start = time
+            else:
+                start = next((moment for moment, mode in modes if moment > time and mode != READY_LOW), None)
+            return start is not None and start + self.timing.drain < end
+        return check
+
+    def evaluate(self):
+        streams = synthesize(self)
+        self.streams = streams
+        self.expectations = []
+        self.results = []
+        for number, epoch in enumerate(self.epochs):
+            results = []
+            for (antenna, index), writes in sorted(epoch.finger_writes.items()):
+                history = [("clear", window, ready) for window, ready in epoch.clears]
+                history += [("write", window, finger) for window, finger in writes]
+                history.sort(key=lambda entry: entry[1].early)
+                results += model.finger_results(streams[antenna], antenna, index, history, self.timing,
+                                                epoch.length)
+            closes = []
+            phase_of = self.phase_at(epoch)
+            group = 0
+            while model.marker_sample(group) + self.timing.close < epoch.length:
+                marker = model.marker_sample(group)
+                window = Window(marker - 4, marker + self.timing.close)
+                lost = [Window(reset.early, ready) for reset, ready in epoch.clears if reset.late > 0]
+                if any(Window(gap.early - self.timing.margin, gap.late + self.timing.margin).overlaps(window)
+                       for gap in lost):
+                    if not any(gap.early < window.early and window.late < gap.late for gap in lost):
+                        raise model.ModelError(f"marker of group {group} near a reset")
+                else:
+                    closes.append((window, group, phase_of(window.early)))
+                group += 1
+            self.results.append(results)
+            self.expectations += [(number, item) for item in model.epoch_decisions(
+                results, epoch.user_writes, closes, epoch.resets, self.delivered(epoch), phase_of(epoch.length))]
+
+    def phase_at(self, epoch):
+        def phase(time):
+            count = epoch.first_phase
+            for window, _ in epoch.resets:
+                if window.early <= time:
+                    count += 1
+            return count
+        return phase
+
+    # case file
+
+    def expectation_word(self, item):
+        word = item.kind << 62 | item.user << 56 | item.group << 52 | (item.phase & 15) << 48
+        word |= int(item.required) << 47 | int(item.drop_set) << 46 | min(item.earliest, (1 << 25) - 1)
+        if item.kind == model.KIND_POWER:
+            raises = sum(1 << value for value in item.raises)
+            outcomes = sum(1 << outcome for outcome in item.outcomes)
+            return word | item.count[0] << 38 | item.count[1] << 30 | raises << 28 | outcomes << 25
+        ack = item.repetitions.get(model.OUTCOME_ACK, (0, 0))
+        nak = item.repetitions.get(model.OUTCOME_NAK, (0, 0))
+        outcomes = sum(1 << (outcome - 1) for outcome in item.outcomes)
+        return word | ack[0] << 44 | ack[1] << 42 | nak[0] << 40 | nak[1] << 38 | outcomes << 36
+
+    def words(self):
+        """The case file as 64-bit words.
+
+        Header: 0 magic and word count, 1 watchdog in microseconds and radio period in picoseconds, 2 scale
+        shift, noise bits and short PN states at chip 0, 3 samples and chips to synthesize, 4 counts of
+        transmitters, paths, events and expected decisions, 5 to 8 each antenna's noise seed and sample
+        checksum, 9 the figures and the dropped set, 10 the strobe phases after the first release. Then two
+        words per transmitter, one per path, one per event and one per expected decision.
+        """
+        expectations = sorted((item for _, item in self.expectations), key=lambda item: (item.phase, item.earliest))
+        events = [event[3:] for event in sorted(self.events)]
+        header = [
+            0xACDE0001 << 32,
+            self.watchdog_ns // 1000 << 32 | round(self.radio_ns * 1000),
+            self.shift << 56 | self.noise_bits << 48 | self.pn_i << 32 | self.pn_q << 16,
+            self.length << 32 | (self.length // 2 + 1),
+            len(self.transmitters) << 48 | len(self.paths) << 32 | len(events) << 16 | len(expectations),
+        ]
+        header += [seed << 32 | checksum(stream) for seed, stream in zip(self.noise_seeds, self.streams)]
+        figures = 0
+        if self.figures is not None:
+            figures |= 1 << 63 | (self.figures[0] & 15) << 48 | (self.figures[1] & 15) << 44
+        if self.drop is not None:
+            figures |= 1 << 31 | self.drop[0] << 16 | self.drop[1] << 8
+        header.append(figures)
+        header.append(sum(phase << (2 * antenna) for antenna, phase in enumerate(self.initial_phases)))
+        body = []
+        for transmitter in self.transmitters:
+            body.append(transmitter.long_code << 22 | (transmitter.pilot & 0x7FF) << 11 | (transmitter.ack & 0x7FF))
+            body.append(transmitter.user << 58 | symbol_code(transmitter.symbols))
+        for path in self.paths:
+            body.append(path.antenna << 62 | path.transmitter << 56 | path.delay << 40 | (path.gain_i & 0xFFFF) << 24
+                        | (path.gain_q & 0xFFFF) << 8 | (path.off_weight & 0xFF))
+        for time, opcode, argument in events:
+            body.append(opcode << 56 | (time & 0xFFFFFF) << 32 | argument)
+        body += [self.expectation_word(item) for item in expectations]
+        words = header + body
+        words[0] |= len(words)
+        return words
+
+    def write(self, folder):
+        lines = [f"// generated by tests/cases/make_cases.py for the {self.name} run; do not edit"]
+        lines += [f"{word:016x}" for word in self.words()]
+        (folder / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+
+
+# runs
+
+def choose_threshold(case, user, results, prefer_crossing, fraction=0.5):
+    """A threshold whose outcome no arrival order changes: crossing near the given fraction of the first group's
+    sum if one exists, else never crossing."""
+    by_group = {}
+    for item in sorted(results, key=lambda item: item.result.group):
+        by_group.setdefault(item.result.group, []).append(item)
+    groups = list(by_group.values())
+    if not groups:
+        return 1023
+    reach = max(sum(abs(item.result.soft) for item in items) for items in groups) // 64 + 2
+    first = abs(sum(item.result.soft for item in groups[0]))
+    candidates = range(1, min(1023, reach) + 1)
+    if prefer_crossing:
+        for threshold in sorted(candidates, key=lambda value: abs(value * 64 - fraction * first)):
+            bounds = [model.crossing_bound(items, threshold) for items in groups]
+            if len(bounds[0][0]) == 1 and not bounds[0][1] and all(len(bound[0]) <= 1 for bound in bounds):
+                return threshold
+    for threshold in candidates:
+        if all(not model.crossing_bound(items, threshold)[0] for items in groups):
+            return threshold
+    return 1023
+
+
+def choose_setpoint(results, want_raise):
+    pilot = sum(item.result.pilot_energy for item in results)
+    noise = sum(item.result.noise_energy for item in results)
+    if noise == 0:
+        return 16
+    balance = 16 * pilot / noise
+    setpoint = balance * (1.5 if want_raise else 0.6)
+    return max(1, min(4095, round(setpoint)))
+
+
+def workload(settings=None):
+    case = Case("workload", RADIO_NS, seed=11, service_cycles=FULL_LOAD_CYCLES)
+    case.shift = 6
+    case.noise_bits = 1
+    rng = case.random
+    paths = {}
+    for user in range(model.USERS):
+        symbols = [rng.choice((1, -1, 0)), rng.choice((1, -1, 0))]
+        transmitter = case.transmitter(user, pilot=5, ack=9, symbols=symbols)
+        base = 16 + (user * 37) % 200
+        magnitude = rng.choice((10, 14, 18, 24))
+        for antenna in range(model.ANTENNAS):
+            for k, offset in enumerate((0, 2, 5, 11)):
+                delay = 2 * (base + offset + rng.randrange(3)) + (user + k + antenna) % 2
+                paths[(antenna, 4 * user + k)] = case.path(antenna, transmitter, delay, magnitude=magnitude)
+    case.prepare_codes(4 * model.GROUP_CHIPS)
+    end = model.marker_sample(0) + case.timing.close + case.timing.drain + 16
+
+    for user in range(model.USERS):
+        threshold, setpoint = (settings or {}).get(user, (1023, 16))
+        case.write_user(0, user, True, threshold, setpoint)
+    order = sorted(paths, key=lambda key: (paths[key].delay, key[0], key[1]))
+    for antenna, index in order:
+        case.write_finger(0, antenna, index, case.finger(paths[(antenna, index)], 0, 0))
+    case.figures = (0, 0)
+    case.end(end)
+    return case
+
+
+def build_workload():
+    draft = workload()
+    draft.evaluate()
+    settings = {}
+    results = [item for epoch in draft.results for item in epoch]
+    for user in range(model.USERS):
+        mine = [item for item in results if item.result.user == user]
+        symbol = draft.transmitters[user].symbols[0]
+        threshold = choose_threshold(draft, user, mine, prefer_crossing=symbol != 0, fraction=0.3 + 0.1 * (user % 6))
+        group0 = [item for item in mine if item.result.group == 0]
+        settings[user] = (threshold, choose_setpoint(group0, user % 2 == 1))
+    case = workload(settings)
+    case.evaluate()
+    return case
+
+
+def group_results(case, path, group, pilot=(0, 0), batches=model.BATCHES_PER_GROUP):
+    """Results of one finger over a group, served in order, for tuning a case."""
+    streams = case.streams if hasattr(case, "streams") else synthesize(case)
+    case.streams = streams
+    finger = case.finger(path, group, 0, pilot=pilot)
+    start = 2 * model.GROUP_CHIPS * group + path.delay
+    results = []
+    for _ in range(batches):
+        result, finger = model.run_batch(streams[path.antenna], start, finger, path.antenna)
+        results.append(result)
+        start += model.BATCH_SAMPLES
+    return results
+
+
+def exact_threshold(case, path, group, sign):
+    """A pilot estimate and threshold at which the ACK sum reaches exactly threshold x 64 on the last batch."""
+    for step in range(400):
+        pilot = (case.random.randrange(-200, 200), case.random.randrange(-200, 200))
+        sums = np.cumsum([result.soft for result in group_results(case, path, group, pilot)])
+        total = int(sums[-1])
+        if total * sign % 64 or not 0 < total * sign <= 1023 * 64 or np.abs(sums[:-1]).max() >= abs(total):
+            continue
+        return pilot, total * sign // 64
+    raise model.ModelError("no exact threshold found")
+
+
+def channels(settings=None):
+    settings = settings or {}
+    case = Case("channels", 20.0, seed=23)
+    case.shift = 6
+    case.noise_bits = 2
+    case.initial_phases = (2, 2, 2, 2)
+    special = {1: (1 << 42) - 1, 2: 1 << 41, 3: 0x2AAAAAAAAAA, 4: 0x15555555555}
+    paths = {}
+
+    # user 0: four paths spread over 256 chips on every antenna
+    spread = case.transmitter(0, pilot=8, ack=12, symbols=(1, -1, 1))
+    for antenna in range(4):
+        for k, delay in enumerate((100, 270, 441, 612)):
+            paths[(antenna, k)] = case.path(antenna, spread, delay + antenna % 2, magnitude=30)
+
+    # users 1 to 4: masked long codes, one path per antenna at a common delay
+    for user in range(1, 5):
+        transmitter = case.transmitter(user, pilot=8, ack=14, symbols=((1, -1, 0), (-1, 1, 0), (1, 1, 0), (-1, -1, 0))[user - 1],
+                                       long_code=special[user])
+        for antenna in range(4):
+            paths[(antenna, 4 + user)] = case.path(antenna, transmitter, 120 + 37 * user, magnitude=36)
+
+    # users 5 to 8: early, exact last-repetition ACK, exact last-repetition NAK, never
+    early = case.transmitter(5, pilot=8, ack=16, symbols=(1, 1, 0))
+    last_ack = case.transmitter(6, pilot=8, ack=6, symbols=(1, 0, 0))
+    last_nak = case.transmitter(7, pilot=8, ack=6, symbols=(-1, 0, 0))
+    never = case.transmitter(8, pilot=8, ack=12, symbols=(0, 0, 0))
+    for antenna in range(4):
+        paths[(antenna, 10)] = case.path(antenna, early, 301, magnitude=36)
+        paths[(antenna, 13)] = case.path(antenna, never, 333 + 2 * antenna, magnitude=30)
+    paths[(3, 11)] = case.path(3, last_ack, 181, magnitude=40)
+    paths[(1, 12)] = case.path(1, last_nak, 203, magnitude=40)
+
+    # user 10: a late crossing in group 2, after the queue has drained
+    late = case.transmitter(10, pilot=8, ack=16, symbols=(0, 0, 1))
+    paths[(0, 14)] = case.path(0, late, 480, magnitude=40)
+
+    # user 9: six fingers on each antenna, more results than the count holds
+    crowd = case.transmitter(9, pilot=8, ack=8, symbols=(-1, 1, 0))
+    for antenna in range(4):
+        for k in range(6):
+            paths[(antenna, 20 + k)] = case.path(antenna, crowd, 140 + 61 * k + 3 * antenna, magnitude=16)
+
+    case.prepare_codes(6 * model.GROUP_CHIPS)
+    case.epoch.length = model.marker_sample(1) + 400
+    case.paths_by_finger = paths
+    pilots = settings.get("pilots", {})
+
+    for user in range(model.USERS):
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(0, user, True, threshold, setpoint)
+    for (antenna, index), path in sorted(paths.items(), key=lambda item: item[1].delay):
+        case.write_finger(0, antenna, index, case.finger(path, 0, 0, pilot=pilots.get((antenna, index), (0, 0))))
+
+    # idle users written again with their own settings while results flow and groups close
+    for number, time in enumerate(list(range(2000, 2400, 40)) + list(range(4560, 4720, 8))
+                                  + list(range(7640, 7800, 8))):
+        user = 11 + number % 53
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(time, user, True, threshold, setpoint)
+    return case
+
+
+def build_channels():
+    draft = channels()
+    draft.epoch.length = model.marker_sample(1) + 1100
+    draft.epoch.phase_ends[0] = draft.epoch.length
+    draft.evaluate()
+    results = draft.results[0]
+    settings = {"pilots": {}}
+    for user in range(model.USERS):
+        settings[user] = (1023, 16)
+    for user in (0, 1, 2, 3, 4, 5, 8, 9):
+        mine = [item for item in results if item.result.user == user]
+        fraction = {0: 0.5, 1: 0.3, 2: 0.5, 3: 0.7, 4: 0.9, 5: 0.1, 9: 0.6}.get(user, 0.5)
+        threshold = choose_threshold(draft, user, mine, prefer_crossing=user != 8, fraction=fraction)
+        group0 = [item for item in mine if item.result.group == 0]
+        settings[user] = (threshold, choose_setpoint(group0, user % 2 == 0))
+    for user, key, sign in ((6, (3, 11), 1), (7, (1, 12), -1)):
+        pilot, threshold = exact_threshold(draft, draft.paths_by_finger[key], 0, sign)
+        settings["pilots"][key] = pilot
+        settings[user] = (threshold, 24)
+    values = [item.result.soft for item in sorted(results, key=lambda item: item.result.start)
+              if item.result.user == 10 and item.result.group == 2]
+    settings[10] = (max(1, (sum(values[:5]) + sum(values[:6])) // 128), 16)
+
+    probe = channels(settings)
+    probe.end(model.marker_sample(1) + 1100)
+    probe.evaluate()
+    release = model.marker_sample(1) + probe.timing.close + 8
+    acks = sorted((item for _, item in probe.expectations if item.kind == model.KIND_ACK), key=lambda item: item.earliest)
+    stall = None
+    for item in acks:
+        candidate = item.earliest - 4
+        inside = [other for other in acks if other.earliest > candidate and other.latest < release]
+        crossing = [other for other in acks if other.earliest <= candidate <= other.latest]
+        if not crossing and len(inside) >= 3 and all(other.required for other in inside) \
+                and candidate < model.marker_sample(0) - 20:
+            stall = candidate
+    if stall is None:
+        raise model.ModelError("no place to stall the decision queue")
+
+    case = channels(settings)
+    case.dec_ready(stall, READY_LOW)
+    case.dec_ready(release, READY_TOGGLE)
+    case.dec_ready(release + 60, READY_RANDOM)
+    case.end(model.marker_sample(1) + 1100)
+    case.evaluate()
+
+    # the power-control decisions of group 1 are the last to enter the full queue
+    inside = [item for _, item in case.expectations if item.earliest >= stall and item.latest <= release]
+    near = [item for _, item in case.expectations if item not in inside and
+            (item.earliest <= stall <= item.latest or item.earliest <= release + case.timing.drain
+             and item.latest >= release)]
+    if near or any(not item.required for item in inside):
+        raise model.ModelError(f"decisions near the stall edges: {near}")
+    for item in inside:
+        if item.kind == model.KIND_POWER and item.group == 1:
+            item.drop_set = 1
+    entering = len(inside)
+    if entering < 131:
+        raise model.ModelError(f"only {entering} decisions enter the stalled queue")
+    case.drop = (entering - 129, entering - 128)
+    return case
+
+
+def resets(settings=None):
+    settings = settings or {}
+    case = Case("resets", 20.0, seed=37)
+    case.noise_bits = 2
+    case.noise_seeds = [0x2F6E2B1D] * 4
+    case.initial_phases = (2, 2, 2, 2)
+    transmitters = {}
+    for user, (pilot, ack, symbols) in {0: (8, 14, (1, -1, 1)), 1: (8, 12, (-1, 1, 1)), 2: (8, 12, (1, 1, -1)),
+                                         3: (8, 12, (1, 1, 1)), 4: (8, 16, (1, -1, 1))}.items():
+        transmitters[user] = case.transmitter(user, pilot, ack, symbols)
+    filler = case.transmitter(12, pilot=8, ack=0, symbols=())
+    paths = {}
+
+    # every antenna receives the same signal, with off-time samples at zero
+    for antenna in range(4):
+        paths[(antenna, "a")] = case.path(antenna, transmitters[0], 150, gain=(30, -12), off_weight=0)
+        paths[(antenna, "b")] = case.path(antenna, transmitters[1], 231, gain=(-20, 26), off_weight=0)
+        paths[(antenna, "c")] = case.path(antenna, transmitters[2], 199, gain=(33, 5), off_weight=0)
+        paths[(antenna, "d")] = case.path(antenna, transmitters[4], 262, gain=(12, 34), off_weight=0)
+        paths[(antenna, "e")] = case.path(antenna, transmitters[0], 320, gain=(24, 20), off_weight=0)
+        paths[(antenna, "f")] = case.path(antenna, transmitters[2], 331, gain=(-28, 18), off_weight=0)
+        paths[(antenna, "g")] = case.path(antenna, transmitters[3], 407, gain=(20, 20), off_weight=0)
+    case.prepare_codes(8 * model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+
+    def user(time, number, active=True):
+        threshold, setpoint = settings.get(number, (1023, 16))
+        case.write_user(time, number, active, threshold, setpoint)
+
+    # epoch 0: traffic until a radio reset with decisions waiting in the queue
+    for number in range(8):
+        user(0, number)
+    first = [(antenna, 0, "a") for antenna in range(4)] + [(0, 1, "b"), (0, 2, "d"), (1, 3, "c"), (2, 3, "c")]
+    first += [(antenna, 4 + antenna, "d") for antenna in range(4)]
+    for antenna, index, key in first:
+        path = paths[(antenna, key)]
+        finger = case.finger(path, 0, 0, user=index if index >= 4 else None)
+        if key == "d" and index < 4:
+            finger = case.finger(path, 0, 0, user=1)
+        case.write_finger(0, antenna, index, finger)
+    if settings.get("stall"):
+        case.dec_ready(settings["stall"], READY_LOW)
+    case.radio_reset(settings.get("radio", 2000), hold_edges=6, phases=(0, 1, 2, 3))
+
+    # epoch 1: user 3 and finger 2 of antenna 0 are not written again
+    for number in (0, 1, 2, 4, 5, 6, 7):
+        user(IMMEDIATE, number)
+    for antenna, index, key in first:
+        if (antenna, index) == (0, 2):
+            continue
+        path = paths[(antenna, key)]
+        case.write_finger(IMMEDIATE, antenna, index, case.finger(path, 0, 0, user=index if index >= 4 else None))
+    core = settings.get("core", model.marker_sample(0) + 1500)
+
+    # sixteen fingers on each antenna come due just ahead of the core reset, for users that stay inactive
+    due = core - 20 - model.DUE_AGE - 2 * model.GROUP_CHIPS
+    batch, delay = divmod(due, model.BATCH_SAMPLES)
+    for antenna in range(4):
+        for k in range(16):
+            path = case.path(antenna, filler, delay, gain=(0, 0))
+            case.write_finger(IMMEDIATE, antenna, 100 + k, case.finger(path, 1, batch, user=12 + k % 4))
+    if settings.get("stall2"):
+        case.dec_ready(settings["stall2"], READY_LOW)
+
+    # configuration words still in flight when the core reset comes: unused fingers, written disabled
+    for k in range(12):
+        case.write_finger(core - 6, 2 * (k % 2), 200 + k, case.finger(paths[(0, "a")], 3, 0, enable=0))
+    case.core_reset(core, hold_cycles=30)
+    for k in range(20):
+        case.write_finger(core, 2 * (k % 2), 200 + k, case.finger(paths[(0, "a")], 3, 0, enable=0))
+
+    # after the core reset: users 0, 2 and 4 and the fingers of users 0 and 2 again, in group 2
+    for number in (0, 2, 4):
+        user(core, number)
+    for antenna in range(4):
+        case.write_finger(core, antenna, 9, case.finger(paths[(antenna, "e")], 2, 0))
+    case.write_finger(core, 1, 10, case.finger(paths[(1, "f")], 2, 3))
+    case.write_finger(core, 2, 10, case.finger(paths[(2, "f")], 2, 3))
+    case.dec_ready(core + 100, READY_TOGGLE)
+    case.end(model.marker_sample(2) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_resets():
+    draft = resets()
+    draft.evaluate()
+    settings = {}
+    results = [item for epoch in draft.results for item in epoch]
+    for number in range(8):
+        mine = [item for item in results if item.result.user == number and item.window.early < 4600]
+        group0 = [item for item in mine if item.result.group == 0]
+        fraction = (0.15, 0.3, 0.25, 0.5, 0.6, 0.6, 0.6, 0.6)[number]
+        threshold = choose_threshold(draft, number, mine, prefer_crossing=True, fraction=fraction)
+        settings[number] = (threshold, choose_setpoint(group0, number in (0, 2, 4, 5, 6, 7)))
+    for number in (5, 6, 7):
+        settings[number] = settings[4]
+
+    # the queue is stalled ahead of decisions that are certain, so that each reset finds them waiting
+    probe = resets(settings)
+    probe.evaluate()
+    acks = [item for _, item in probe.expectations if item.kind == model.KIND_ACK]
+    waiting = [item for item in acks if item.phase == 0 and item.required and 1400 < item.earliest and item.latest < 1900]
+    late = [item for item in acks if item.phase == 1 and item.required and item.earliest > model.marker_sample(0) + 200]
+    if not waiting or not late:
+        raise model.ModelError("no ACK decision waits in the queue at a reset")
+    settings["stall"] = min(item.earliest for item in waiting) - 4
+    settings["radio"] = max(item.latest for item in acks if item.phase == 0 and item.earliest < 1900) + 40
+    settings["stall2"] = min(item.earliest for item in late) - 4
+    settings["core"] = max(item.latest for item in late) + 20
+    case = resets(settings)
+    case.evaluate()
+    lost = [item for _, item in case.expectations if not item.required]
+    if len(lost) < 2:
+        raise model.ModelError("the resets find no decision in the queue")
+    return case
+
+
+def quiet_time(case, results, target, keys=(), users=()):
+    """First time from target at which a write of the given fingers or users meets none of their results."""
+    length = case.samples(WORD_CYCLES * 5 + 4) + case.samples(40) + case.timing.write + 4
+    busy = [item.window for item in results if (item.result.antenna, item.result.finger) in keys
+            or item.result.user in users]
+    time = target
+    while any(window.overlaps(Window(time - 2, time + length)) for window in busy):
+        time += 1
+    return time
+
+
+def reconfig(settings=None, times=None):
+    settings = settings or {}
+    times = times or {}
+    case = Case("reconfig", 20.0, seed=41)
+    case.noise_bits = 2
+    case.initial_phases = (1, 3, 0, 2)
+    paths = {}
+    transmitters = {}
+    for user in range(16):
+        symbols = [case.random.choice((1, -1, 0)) for _ in range(3)]
+        transmitters[user] = case.transmitter(user, pilot=8, ack=case.random.choice((10, 14, 18)), symbols=symbols)
+    for user in range(16):
+        if user in (6, 7, 8):
+            continue
+        paths[(user % 4, user)] = case.path(user % 4, transmitters[user], 120 + 23 * user, magnitude=30)
+        if user % 2 == 0:
+            paths[((user + 1) % 4, 16 + user)] = case.path((user + 1) % 4, transmitters[user], 140 + 29 * user, magnitude=26)
+    for antenna in range(4):
+        paths[(antenna, 40)] = case.path(antenna, transmitters[6], 300 + antenna, magnitude=30)
+        paths[(antenna, "held")] = case.path(antenna, transmitters[7], 300 + antenna, magnitude=30)
+    paths[(0, "moved")] = case.path(0, transmitters[8], 210, magnitude=34)
+    paths[(1, "delay")] = case.path(1, transmitters[1], 190, magnitude=28)
+    paths[(3, 9)] = case.path(3, transmitters[3], 250, magnitude=30)
+    case.prepare_codes(8 * model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+
+    def user(time, number, active=True, key=None):
+        threshold, setpoint = settings.get(key or number, (1023, 16))
+        case.write_user(time, number, active, threshold, setpoint)
+
+    case.dec_ready(0, READY_RANDOM)
+    case.cfg_gaps(0, 96)
+    for number in range(16):
+        user(0, number)
+    for key, path in sorted(paths.items(), key=lambda item: item[1].delay):
+        if isinstance(key[1], int) and key != (3, 9):
+            case.write_finger(0, key[0], key[1], case.finger(path, 0, 0))
+
+    moves = []
+    if "move" in times:
+        moves.append((times["move"], lambda t: case.write_finger(t, 0, 0, case.finger(paths[(0, "moved")], 1, 6))))
+    if "delay" in times:
+        moves.append((times["delay"], lambda t: case.write_finger(t, 1, 1, case.finger(paths[(1, "delay")], 1, 4))))
+    if "disable" in times:
+        moves.append((times["disable"], lambda t: case.write_finger(t, 2, 2, case.finger(paths[(2, 2)], 1, 7, enable=0))))
+    if "add" in times:
+        moves.append((times["add"], lambda t: case.write_finger(t, 3, 9, case.finger(paths[(3, 9)], 1, 2))))
+    if "user" in times:
+        moves.append((times["user"], lambda t: user(t, 9, key="user9")))
+    if "off" in times:
+        moves.append((times["off"], lambda t: user(t, 5, active=False)))
+    if "on" in times:
+        moves.append((times["on"], lambda t: user(t, 5)))
+    for antenna in range(4):
+        if ("held", antenna) in times:
+            moves.append((times[("held", antenna)], lambda t, a=antenna: case.write_finger(
+                t, a, 40, case.finger(paths[(a, "held")], 1, 6))))
+
+    # more packets for antenna 0 queue behind its write to a held finger
+    if ("held", 0) in times:
+        for k in range(4):
+            moves.append((times[("held", 0)], lambda t, k=k: case.write_finger(
+                t, 0, 70 + k, case.finger(paths[(0, "held")], 3, 0, enable=0), slack=300)))
+    for time, action in sorted(moves, key=lambda item: item[0]):
+        action(time)
+
+    # fingers written long after their batch, between packets of unknown kinds
+    for k, time in enumerate(range(1400, 1600, 25)):
+        case.send(time, [(0x3 + 4 * (k % 4)) << 28 | k << 8])
+        case.write_finger(time, k % 4, 60 + k, case.finger(paths[(k % 4, "held")], 0, 0, user=7))
+        case.send(time, [0x0C000000 | k])
+    case.end(model.marker_sample(2) + case.timing.close + case.timing.drain + 60)
+    return case
+
+
+def build_reconfig():
+    draft = reconfig()
+    draft.evaluate()
+    results = draft.results[0]
+    times = {}
+    times["move"] = quiet_time(draft, results, 3072 + 600, keys={(0, 0)})
+    times["delay"] = quiet_time(draft, results, 3072 + 300, keys={(1, 1)})
+    times["disable"] = quiet_time(draft, results, 3072 + 1300, keys={(2, 2)})
+    times["add"] = 3072 + 200
+    times["user"] = quiet_time(draft, results, 3072 + 1000, users={9})
+    times["off"] = quiet_time(draft, results, 3072 + 1400, users={5})
+    times["on"] = quiet_time(draft, results, model.marker_sample(1) + 120, users={5})
+    for antenna in range(4):
+        due = next(item.result.start for item in results if (item.result.antenna, item.result.finger) == (antenna, 40)
+                   and item.result.group == 1 and item.result.repetition == 1 and item.result.start % 768 >= 0
+                   and (item.result.start - 300 - antenna) // 256 % 12 == 5) + model.DUE_AGE
+        times[("held", antenna)] = due + 3 * antenna
+    draft = reconfig(times=times)
+    draft.evaluate()
+    results = draft.results[0]
+    settings = {}
+    for number in range(16):
+        mine = [item for item in results if item.result.user == number]
+        group0 = [item for item in mine if item.result.group == 0]
+        prefer = draft.transmitters[number].symbols[0] != 0
+        threshold = choose_threshold(draft, number, mine, prefer_crossing=prefer, fraction=0.3 + 0.05 * number)
+        settings[number] = (threshold, choose_setpoint(group0, number % 3 == 0))
+    settings["user9"] = (max(1, settings[9][0] // 2), settings[9][1] * 2)
+    case = reconfig(settings, times)
+    case.evaluate()
+    if any(item.result.finger >= 60 for item in case.results[0]):
+        raise model.ModelError("a stale finger gives a result")
+    optional = {(item.result.antenna, item.result.finger) for item in case.results[0]
+                if item.optional and item.window.late <= case.epoch.length}
+    if optional - {(antenna, 40) for antenna in range(4)}:
+        raise model.ModelError(f"writes meet results of fingers {optional}")
+    return case
+
+
+def burst(settings=None):
+    settings = settings or {}
+    case = Case("burst", RADIO_NS, seed=53, service_cycles=FULL_LOAD_CYCLES)
+    case.noise_bits = 1
+    case.initial_phases = (3, 0, 1, 2)
+    paths = {}
+    for user in range(model.USERS):
+        transmitter = case.transmitter(user, pilot=5, ack=9, symbols=(case.random.choice((1, -1, 0)), 0))
+        for antenna in range(model.ANTENNAS):
+            for k in range(4):
+                paths[(antenna, 4 * user + k)] = case.path(antenna, transmitter, 200 + 8 * antenna + k,
+                                                           magnitude=case.random.choice((10, 16, 22)))
+    case.prepare_codes(3 * model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+    for user in range(model.USERS):
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(0, user, True, threshold, setpoint)
+
+    # on each antenna every finger comes due within four samples, from the third batch on
+    for index in range(model.FINGERS):
+        for antenna in range(model.ANTENNAS):
+            case.write_finger(0, antenna, index, case.finger(paths[(antenna, index)], 0, 2))
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 16)
+    return case
+
+
+def build_burst():
+    draft = burst()
+    draft.evaluate()
+    results = draft.results[0]
+    settings = {}
+    for user in range(model.USERS):
+        mine = [item for item in results if item.result.user == user]
+        prefer = draft.transmitters[user].symbols[0] != 0
+        threshold = choose_threshold(draft, user, mine, prefer_crossing=prefer, fraction=0.4)
+        settings[user] = (threshold, choose_setpoint(mine, user % 2 == 0))
+    case = burst(settings)
+    case.evaluate()
+    return case
+
+
+RUNS = {
+    "workload": build_workload,
+    "channels": build_channels,
+    "resets": build_resets,
+    "reconfig": build_reconfig,
+    "burst": build_burst,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench's case files.")
+    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write (default: all)")
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
+    arguments = parser.parse_args()
+    for name in arguments.runs:
+        case = RUNS[name]()
+        case.write(arguments.out)
+        required = sum(1 for _, item in case.expectations if item.required)
+        print(f"{name}: {len(case.paths)} paths, {len(case.events)} events, {len(case.expectations)} decisions "
+              f"({required} required), {sum(epoch.length for epoch in case.epochs)} samples")
+
+
+if __name__ == "__main__":
+    main()
