@@ -1,0 +1,26 @@
+export DESIGN_NAME = ackdet
+export DESIGN_NICKNAME = ackdet
+
+# the partition's SRAM wrappers are elaborated here too, so their macros must be known
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+include $(PROJECT_FLOW_DIR)/kit.mk
+
+# the partition as a hardened block, from its own views, in place of its RTL
+PARTITION_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/ackdet_antenna/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/ackdet_antenna.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/ackdet_antenna_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/ackdet_antenna_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/ackdet_antenna_typ.lib
+
+# synthesis
+export SDC_FILE = $(PROJECT_FLOW_DIR)/ackdet/func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export PLATFORM_TCL = $(PROJECT_FLOW_DIR)/session.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/ackdet/size.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/ackdet/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/ackdet/pins.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/ackdet/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,70 @@
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name radio_clk -period 101.725 [get_ports radio_clk]
+
+# functional mode holds the test bypasses off
+set_case_analysis 0 [get_ports test_mode]
+# the flow leaves scan_en free, so that repair also sees the shift paths
+if {![info exists ::scan_enable_free]} {
+    # functional mode holds the chains off
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_load 0.010 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set radio [at_mean_arrival radio_clk]
+
+# samples
+set sample_inputs [get_ports {sample*_data[*] sample*_strobe}]
+set_input_delay {*}$radio -max 45.0 $sample_inputs
+set_input_delay {*}$radio -min 0 $sample_inputs
+
+# configuration
+set_input_delay {*}$core -max 3.5 [get_ports {cfg_data[*] cfg_valid}]
+set_input_delay {*}$core -min 0 [get_ports {cfg_data[*] cfg_valid}]
+set_output_delay {*}$core -max 3.5 [get_ports cfg_ready]
+set_output_delay {*}$core -min 0 [get_ports cfg_ready]
+
+# decisions
+set_output_delay {*}$core -max 4.3 [get_ports {dec_data[*] dec_valid}]
+set_output_delay {*}$core -min 0 [get_ports {dec_data[*] dec_valid}]
+set_input_delay {*}$core -max 4.3 [get_ports dec_ready]
+set_input_delay {*}$core -min 0 [get_ports dec_ready]
+
+# test
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 3.5 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 3.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# resets
+# core_rst_n is asynchronous and enters a reset synchronizer, so only its wire and buffer delay is bounded
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 8.695
+# core_rst_n has no clock of its own, so it has no hold relation
+set_false_path -hold -from [get_ports core_rst_n]
+# radio_rst_n is asynchronous and enters a reset synchronizer, so only its wire and buffer delay is bounded
+set_max_delay -ignore_clock_latency -from [get_ports radio_rst_n] 8.695
+# radio_rst_n has no clock of its own, so it has no hold relation
+set_false_path -hold -from [get_ports radio_rst_n]
+
+
+# crossings
+# the partitions resynchronize each distributed reset into their other domain, so only the wire to their pins is bounded
+set_max_delay -ignore_clock_latency -from [get_clocks radio_clk] -to [get_clocks core_clk] 8.695
+# the partitions resynchronize each distributed reset into their other domain, so only the wire to their pins is bounded
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks radio_clk] 8.695
+# the clocks are asynchronous, so no hold relation exists from radio to core
+set_false_path -hold -from [get_clocks radio_clk] -to [get_clocks core_clk]
+# the clocks are asynchronous, so no hold relation exists from core to radio
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks radio_clk]

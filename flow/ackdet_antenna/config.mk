@@ -1,0 +1,18 @@
+export DESIGN_NAME = ackdet_antenna
+export DESIGN_NICKNAME = ackdet_antenna
+
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+include $(PROJECT_FLOW_DIR)/kit.mk
+
+# synthesis
+export SDC_FILE = $(PROJECT_FLOW_DIR)/ackdet_antenna/func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export PLATFORM_TCL = $(PROJECT_FLOW_DIR)/session.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/size.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/pins.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,1 @@
+set ::scan_enable_free 1
