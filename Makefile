@@ -129,3 +129,5 @@ ci-flow: synth-antenna $(ANTENNA_STAGES)
 	$(ANTENNA) 3_3_place_gp
 	$(MAKE) --no-print-directory checks-antenna checks-antenna-bad CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan-antenna check-floorplan-bad ANTENNA_CHECKED=$(ANTENNA_RESULTS)/3_3_place_gp.odb
+
+include signoff.mk

@@ -2,9 +2,9 @@ include = "signoff/ackdet_antenna.limits.toml"
 design = "designs/ackdet_antenna.json"
 
 [files]
-synth = "build/ackdet_antenna/results/base/1_synth.v"
-odb = "build/ackdet_antenna/results/base/6_final.odb"
-gds = "build/ackdet_antenna/results/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -41,6 +41,7 @@ output_ns = [0.0, 6.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# samples and the radio reset come straight from the top's west pins or its radio synchronizer
 [[timing.port]]
 name = "sample_*"
 modes = ["func"]
@@ -49,7 +50,22 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
+name = "radio_rst_n"
+modes = ["func"]
+input_ns = [0.0, 46.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the synchronized core reset from the top, across the die like the links
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 6.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
@@ -58,7 +74,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

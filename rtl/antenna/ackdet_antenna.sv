@@ -79,7 +79,13 @@ module ackdet_antenna #(
     .rst_n_out (radio_reset_core_n)
   );
 
-  assign core_reset_n = core_rst_n & radio_reset_core_n;
+  // the reset tree starts from local flops, because the timed input has too little of the cycle left to reach every flop
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n & radio_reset_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
 
   reset_sync u_core_reset_radio (
     .clk       (radio_clk),

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# CI steps, each logged under build/ci; a failed step fails the run after the others have run
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,bench,mutants --out build/signoff/ci_antenna -j 12
+step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j 12
+step four-state tests/four_state/run.sh
+step four-state-bad tests/four_state/run.sh --bad
+step flow make ci-flow NUM_CORES=8
+step early-antenna make ci-early-antenna
+step early-top make ci-early-top
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
