@@ -50,7 +50,9 @@
       "+test=channels +radio_ns=20",
       "+test=resets +radio_ns=20",
       "+test=reconfig +radio_ns=20",
-      "+test=burst"
+      "+test=burst",
+      "+test=links",
+      "+test=slow +radio_ns=500"
     ]
   },
   "spec": "doc/specification.rst",

@@ -414,8 +414,9 @@ def user_decisions(user, results, barriers, delivered_by, last_phase):
                 closing = sums.pop(group)
                 finish(group, closing, barrier.phase)
                 if state["active"]:
+                    # the close waits for the last sample of every partition's marker word
                     counts, raises = power_bound(closing.results, closing.setpoint)
-                    expected.append(Expectation(KIND_POWER, user, group, barrier.phase, barrier.window.early,
+                    expected.append(Expectation(KIND_POWER, user, group, barrier.phase, marker_sample(barrier.group),
                                                 delivered_by(barrier.phase, barrier.window.late),
                                                 count=counts, raises=raises, outcomes=outcome_set(closing),
                                                 latest=barrier.window.late))

@@ -8,6 +8,7 @@ module ackdet_tb;
   localparam int IMMEDIATE = 24'hFFFFFF;
   localparam int TOP_SWEEP = 64;
   localparam int RADIO_RESET_GRACE = 12;
+  localparam int PARTITION_SWEEP = 512;
 
   localparam int EVENT_CFG = 1;
   localparam int EVENT_DEADLINE = 2;
@@ -16,6 +17,7 @@ module ackdet_tb;
   localparam int EVENT_DEC_READY = 5;
   localparam int EVENT_CFG_GAPS = 6;
   localparam int EVENT_END = 7;
+  localparam int EVENT_CLOCK_PAUSE = 8;
 
   logic core_clk;
   logic core_rst_n;
@@ -84,11 +86,23 @@ module ackdet_tb;
   int edge_count;
   int strobe_edge [4];
   int sample_count [4];
+  int samples_taken [4];
   bit radio_reset_request;
   int radio_reset_hold;
   int radio_reset_phases;
   bit radio_in_reset;
   longint radio_release_cycle;
+  int edges_since_release;
+  longint partition_radio_cycle;
+  real radio_hold_ns;
+  real core_hold_ns;
+  bit pause_armed;
+  int pause_sample;
+  int pause_edges;
+  int pause_antenna;
+  bit pause_core;
+  int pause_cycles;
+  int pause_count;
 
   // core side
   longint cycle;
@@ -108,6 +122,9 @@ module ackdet_tb;
   int gap_level;
   bit core_in_reset;
   int core_reset_left;
+  int core_reset_hold;
+  bit core_reset_pending;
+  longint core_reset_target;
   longint reset_release_cycle;
   longint radio_assert_cycle;
   longint core_assert_cycle;
@@ -115,6 +132,12 @@ module ackdet_tb;
   logic [31:0] held_data;
   bit end_reached;
   int end_time;
+
+  // words taken after a reset, while no partition can hold a credit yet
+  bit watch_active;
+  bit watch_counting;
+  int watch_skip;
+  int watch_words;
 
   // expectations
   logic [63:0] expect_word [MAX_EXPECT];
@@ -366,6 +389,10 @@ module ackdet_tb;
 
     key = ((phase & 15) * 64 + user) * 16 + group;
     if (kind == 1) begin
+      for (int a = 0; a < 4; a++)
+        if (samples_taken[a] < int'(expected[24:0]))
+          fail($sformatf("decision %08h came before antenna %0d took sample %0d of its marker word", word, a,
+                         int'(expected[24:0]) - 1));
       count = int'(word[16:9]);
       if (word[8:1] != 8'd0 || outcome == 3)
         fail($sformatf("power-control decision %08h has bad fields", word));
@@ -433,6 +460,8 @@ module ackdet_tb;
 
   task automatic note_word_taken(logic [31:0] word);
     words_taken++;
+    if (watch_active)
+      watch_word(word);
     if (packet_fill == 0) begin
       packet_length = word[31:28] == 4'd1 ? 5 : word[31:28] == 4'd2 ? 2 : 1;
     end
@@ -452,6 +481,31 @@ module ackdet_tb;
     end
   endtask
 
+  // The decoder parses afresh after a reset, and a FINGER header it cannot forward holds its two-word buffer
+  // until the partition returns credits after its sweep.
+  task automatic watch_word(logic [31:0] word);
+    if (watch_counting) begin
+      watch_words++;
+    end else if (watch_skip > 0) begin
+      watch_skip--;
+    end else if (word[31:28] == 4'h1) begin
+      watch_counting = 1'b1;
+      watch_words = 1;
+    end else if (word[31:28] == 4'h2) begin
+      watch_skip = 1;
+    end
+    if (watch_words > 2)
+      fail($sformatf("%0d words of a FINGER packet taken before any partition could return a credit", watch_words));
+  endtask
+
+  task automatic start_watch();
+    packet_fill = 0;
+    watch_active = 1'b1;
+    watch_counting = 1'b0;
+    watch_skip = 0;
+    watch_words = 0;
+  endtask
+
   // event list
   task automatic next_events();
     logic [63:0] entry;
@@ -459,7 +513,7 @@ module ackdet_tb;
     int time_field;
     logic [31:0] argument;
 
-    while (event_index < event_count) begin
+    while (event_index < event_count && !core_reset_pending) begin
       entry = case_words[event_base + event_index];
       opcode = int'(entry[63:56]);
       time_field = int'(entry[55:32]);
@@ -471,6 +525,8 @@ module ackdet_tb;
         break;
       end
       if (time_field != IMMEDIATE && (epoch != event_epoch || sample_time < time_field))
+        break;
+      if (opcode == EVENT_CORE_RESET && entry[31:16] != 16'd0 && core_in_reset)
         break;
       event_index++;
       case (opcode)
@@ -487,17 +543,20 @@ module ackdet_tb;
           deadline_tail++;
         end
         EVENT_CORE_RESET: begin
-          close_phase();
-          core_rst_n = 1'b0;
-          core_in_reset = 1'b1;
-          core_assert_cycle = cycle;
-          core_reset_left = int'(argument);
+          core_reset_hold = int'(argument[15:0]);
+          core_reset_target = reset_release_cycle + longint'(argument[31:16]);
+          if (argument[31:16] == 16'd0)
+            start_core_reset();
+          else
+            core_reset_pending = 1'b1;
         end
         EVENT_RADIO_RESET: begin
           close_phase();
+          start_watch();
           radio_rst_n = 1'b0;
           radio_in_reset = 1'b1;
           radio_assert_cycle = cycle;
+          partition_radio_cycle = -1;
           radio_reset_hold = int'(argument[15:8]);
           radio_reset_phases = int'(argument[7:0]);
           event_epoch++;
@@ -505,9 +564,28 @@ module ackdet_tb;
         end
         EVENT_DEC_READY: ready_mode = int'(argument);
         EVENT_CFG_GAPS: gap_level = int'(argument);
+        EVENT_CLOCK_PAUSE: begin
+          pause_armed = 1'b1;
+          pause_sample = time_field + int'(argument[7:0]);
+          pause_edges = int'(argument[11:8]);
+          pause_antenna = int'(argument[13:12]);
+          pause_core = argument[14];
+          pause_cycles = int'(argument[31:15]);
+          pause_count = 0;
+        end
         default: fail($sformatf("unknown event %016h", entry));
       endcase
     end
+  endtask
+
+  task automatic start_core_reset();
+    close_phase();
+    start_watch();
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = cycle;
+    core_reset_left = core_reset_hold;
+    core_reset_pending = 1'b0;
   endtask
 
   task automatic close_phase();
@@ -533,6 +611,7 @@ module ackdet_tb;
         radio_rst_n = 1'b1;
         radio_in_reset = 1'b0;
         radio_release_cycle = cycle;
+        edges_since_release = 0;
         for (int a = 0; a < 4; a++) begin
           strobe_edge[a] = (radio_reset_phases >> (2 * a)) & 3;
           sample_count[a] = 0;
@@ -556,8 +635,32 @@ module ackdet_tb;
           end
         end
         sample_time = sample_count[0];
+        if (pause_armed && sample_count[pause_antenna] >= pause_sample) begin
+          if (pause_count == pause_edges) begin
+            if (pause_core)
+              core_hold_ns = real'(pause_cycles) * core_ns;
+            else
+              radio_hold_ns = real'(pause_cycles) * core_ns;
+            pause_armed = 1'b0;
+          end
+          pause_count++;
+        end
       end
       edge_count++;
+    end
+  endtask
+
+  // samples taken at each rising edge; a partition leaves its radio reset at the second edge after the release
+  task automatic radio_edges();
+    forever begin
+      @(posedge radio_clk);
+      for (int a = 0; a < 4; a++)
+        samples_taken[a] = sample_count[a];
+      if (!radio_in_reset && partition_radio_cycle < 0) begin
+        edges_since_release++;
+        if (edges_since_release == 2)
+          partition_radio_cycle = cycle;
+      end
     end
   endtask
 
@@ -601,7 +704,14 @@ module ackdet_tb;
         end
       end
 
+      // a reset timed in cycles from the release of the one before
+      if (core_reset_pending && cycle >= core_reset_target)
+        start_core_reset();
       next_events();
+      if (watch_active && !core_in_reset && !radio_in_reset && partition_radio_cycle >= 0
+          && cycle > (reset_release_cycle > partition_radio_cycle ? reset_release_cycle : partition_radio_cycle)
+                     + PARTITION_SWEEP)
+        watch_active = 1'b0;
 
       // drive for the next rising edge
       if (!held_valid && queue_head < queue_tail && int'($urandom % 256) >= gap_level) begin
@@ -700,6 +810,7 @@ module ackdet_tb;
       sample_strobe[a] = 1'b0;
       strobe_edge[a] = 0;
       sample_count[a] = 0;
+      samples_taken[a] = 0;
       for (int f = 0; f < 256; f++) begin
         finger_user[a][f] = 0;
         finger_enabled[a][f] = 1'b0;
@@ -713,6 +824,21 @@ module ackdet_tb;
     radio_reset_phases = 0;
     radio_in_reset = 1'b1;
     radio_release_cycle = -1;
+    edges_since_release = 0;
+    partition_radio_cycle = -1;
+    radio_hold_ns = 0.0;
+    core_hold_ns = 0.0;
+    pause_armed = 1'b0;
+    pause_sample = 0;
+    pause_edges = 0;
+    pause_antenna = 0;
+    pause_core = 1'b0;
+    pause_cycles = 0;
+    pause_count = 0;
+    watch_active = 1'b1;
+    watch_counting = 1'b0;
+    watch_skip = 0;
+    watch_words = 0;
     cycle = 0;
     phase = 0;
     event_index = 0;
@@ -726,6 +852,9 @@ module ackdet_tb;
     gap_level = 0;
     core_in_reset = 1'b1;
     core_reset_left = 1 << 30;
+    core_reset_hold = 0;
+    core_reset_pending = 1'b0;
+    core_reset_target = 0;
     reset_release_cycle = 0;
     radio_assert_cycle = 0;
     core_assert_cycle = 0;
@@ -749,15 +878,39 @@ module ackdet_tb;
       drop_members += int'(expect_word[i][46]);
   end
 
-  // the setup above takes no time, so everything below starts after it
+  // the setup above takes no time, so everything below starts after it; the radio side may hold either clock
+  // low before its next rising edge
   initial begin
     #1;
-    forever #(core_ns / 2.0) core_clk = !core_clk;
+    forever begin
+      #(core_ns / 2.0);
+      if (core_hold_ns > 0.0) begin
+        #(core_hold_ns);
+        core_hold_ns = 0.0;
+      end
+      core_clk = 1'b1;
+      #(core_ns / 2.0);
+      core_clk = 1'b0;
+    end
   end
 
   initial begin
     #1;
-    forever #(radio_ns / 2.0) radio_clk = !radio_clk;
+    forever begin
+      #(radio_ns / 2.0);
+      if (radio_hold_ns > 0.0) begin
+        #(radio_hold_ns);
+        radio_hold_ns = 0.0;
+      end
+      radio_clk = 1'b1;
+      #(radio_ns / 2.0);
+      radio_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1;
+    radio_edges();
   end
 
   initial begin

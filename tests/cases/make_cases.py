@@ -25,6 +25,7 @@ EVENT_RADIO_RESET = 4
 EVENT_DEC_READY = 5
 EVENT_CFG_GAPS = 6
 EVENT_END = 7
+EVENT_CLOCK_PAUSE = 8
 
 READY_LOW, READY_HIGH, READY_TOGGLE, READY_RANDOM = range(4)
 
@@ -176,6 +177,8 @@ class Case:
         self.figures = None
         self.drop = None
         self.watchdog_ns = 0
+        self.pause_cycles = 0
+        self.release = 0
         self.initial_phases = (2, 2, 2, 2)
         self.epochs[0].clears.append((Window(0, 0), self.timing.ready))
         self.epochs[0].ready_modes.append((0, READY_HIGH))
@@ -260,16 +263,24 @@ class Case:
     def cfg_gaps(self, time, level):
         self.event(time, EVENT_CFG_GAPS, level)
 
-    def core_reset(self, time, hold_cycles=40):
+    def core_reset(self, time, hold_cycles=40, after_release=0):
+        """A core reset at time, or with after_release a number of core cycles after the release of the reset
+        before, which the bench waits for from time on."""
+        if after_release:
+            time = max(time, self.release + self.samples(after_release))
+            event_time = self.release
+        else:
+            event_time = time
         # words still queued at the reset are taken once the top's sweep is over
         delay = self.samples(hold_cycles + SWEEP_CYCLES) + 1
         epoch = len(self.epochs) - 1
         self.events = [event[:5] + (event[5] + delay,) if event[0] == epoch and event[4] == EVENT_DEADLINE
                        and event[5] >= time else event for event in self.events]
-        self.event(time, EVENT_CORE_RESET, hold_cycles)
+        self.event(event_time, EVENT_CORE_RESET, after_release << 16 | hold_cycles)
         self.epoch.phase_ends[self.phase] = time
         self.phase += 1
         release = time + self.samples(hold_cycles) + 1
+        self.release = release
         self.reset_end = release + self.samples(80)
         self.epoch.resets.append((Window(time, self.reset_end), self.phase - 1))
         self.epoch.clears.append((Window(time, release), release + self.timing.ready))
@@ -289,11 +300,19 @@ class Case:
         self.queue_free = self.samples(SWEEP_CYCLES)
         self.dec_ready(IMMEDIATE, READY_HIGH)
 
+    def pause_clock(self, sample, cycles, edges=2, antenna=0, core=False):
+        """Holds the radio clock, or with core the core clock, low for a number of core cycles, from the given
+        number of radio falling edges after the antenna was given sample - 1. Sample time stops with the radio
+        clock and runs on with the core clock held."""
+        self.event(sample - 8, EVENT_CLOCK_PAUSE, cycles << 15 | int(core) << 14 | antenna << 12 | edges << 8 | 8)
+        self.pause_cycles += 0 if core else cycles
+
     def end(self, time):
         self.epoch.length = max(self.epoch.length, time)
         self.epoch.phase_ends[self.phase] = time
         self.event(time, EVENT_END)
-        self.watchdog_ns = int(sum(epoch.length for epoch in self.epochs) * self.sample_ns * 1.5 + 200_000)
+        self.watchdog_ns = int(sum(epoch.length for epoch in self.epochs) * self.sample_ns * 1.5 + 200_000
+                               + self.pause_cycles * CORE_NS)
 
     # model
 
@@ -930,12 +949,121 @@ def build_burst():
     return case
 
 
+def links():
+    case = Case("links", RADIO_NS, seed=61)
+    case.noise_bits = 3
+    case.initial_phases = (2, 2, 2, 2)
+    idle = model.Finger()
+
+    # a core reset in the middle of packets to antenna 2, whose remaining words reach the decoder first
+    for k in range(24):
+        case.write_finger(40, 2, 128 + k, idle)
+    case.core_reset(41, hold_cycles=30)
+
+    # one-cycle core resets at each cycle around the end of the partitions' sweep, while they return credits
+    case.core_reset(case.queue_free + 4, hold_cycles=0)
+    for delay in range(512, 524):
+        for k in range(3):
+            case.write_finger(case.release, 0, 160 + k, idle)
+        case.core_reset(case.release, hold_cycles=0, after_release=delay)
+
+    # after a radio reset the first packet goes to antenna 3, and antenna 1 takes each sample three edges after
+    # the others
+    case.radio_reset(case.queue_free + 4, hold_edges=6, phases=(2, 1, 2, 2))
+    for k in range(4):
+        case.write_finger(IMMEDIATE, 3, 128 + k, idle)
+    for user in range(4):
+        case.write_user(IMMEDIATE, user, True, 1023, 16)
+
+    # the radio clock stops after three partitions have written the marker word of group 0
+    case.pause_clock(model.marker_sample(0), 1500)
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_links():
+    case = links()
+    case.evaluate()
+    return case
+
+
+def slow(settings=None):
+    settings = settings or {}
+    radio_ns = 500.0
+    pause = math.ceil(72 * radio_ns / CORE_NS)
+    case = Case("slow", radio_ns, seed=71, service_cycles=SERVICE_CYCLES + 4 * pause)
+    case.noise_bits = 2
+    case.initial_phases = (2, 2, 2, 2)
+    pilots = settings.get("pilots", {})
+
+    # sixteen users on antenna 0, four for each place of a batch's last word in a four-word group, and four
+    # on antenna 1; each ACK sum reaches its threshold exactly at the end of repetition 0, or misses it by one
+    paths = {}
+    for user in range(20):
+        transmitter = case.transmitter(user, pilot=16, ack=16, symbols=(1,))
+        antenna, delay = (0, 97 + 2 * user) if user < 16 else (1, 69 + 2 * user)
+        paths[user] = case.path(antenna, transmitter, delay, magnitude=20)
+    case.prepare_codes(model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+    for user in paths:
+        threshold = settings.get(user, 1023)
+        case.write_user(0, user, True, threshold, 16)
+    for user, path in paths.items():
+        case.write_finger(0, path.antenna, user, case.finger(path, 0, 1, pilot=pilots.get(user, (0, 0))))
+
+    # the core clock stops for four and a half words, four times, ten words apart, while antenna 1 fills its
+    # sample buffer with the first batch of its fingers
+    first = (model.BATCH_SAMPLES + paths[16].delay) // 4
+    for offset in (8, 18, 28, 38):
+        case.pause_clock(4 * (first + offset), pause, antenna=1, core=True)
+    case.end(4 * model.BATCH_SAMPLES + 300)
+    return case
+
+
+def tune_crossing(case, path, exact, tries=4000):
+    """A pilot estimate and threshold at which the ACK sum of batches 1 and 2 reaches threshold x 64 exactly, or
+    stays one short of it so that batch 3 crosses instead."""
+    streams = case.streams if hasattr(case, "streams") else synthesize(case)
+    case.streams = streams
+    for _ in range(tries):
+        pilot = (case.random.randrange(-1000, 1000), case.random.randrange(-1000, 1000))
+        finger = case.finger(path, 0, 1, pilot=pilot)
+        start = model.BATCH_SAMPLES + path.delay
+        soft = []
+        for _ in range(3):
+            result, finger = model.run_batch(streams[path.antenna], start, finger, path.antenna)
+            soft.append(result.soft)
+            start += model.BATCH_SAMPLES
+        total = soft[0] + soft[1]
+        if total <= 64 or soft[2] <= 0:
+            continue
+        if exact and total % 64 == 0 and soft[0] < total and total // 64 <= 1023:
+            return pilot, total // 64
+        if not exact and total % 64 == 63 and soft[0] < total and total // 64 + 1 <= 1023:
+            return pilot, total // 64 + 1
+    raise model.ModelError("no pilot estimate gives an exact crossing")
+
+
+def build_slow():
+    draft = slow()
+    settings = {"pilots": {}}
+    for user, path in draft.paths_by_finger.items():
+        pilot, threshold = tune_crossing(draft, path, exact=user % 2 == 0)
+        settings["pilots"][user] = pilot
+        settings[user] = threshold
+    case = slow(settings)
+    case.evaluate()
+    return case
+
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
     "resets": build_resets,
     "reconfig": build_reconfig,
     "burst": build_burst,
+    "links": build_links,
+    "slow": build_slow,
 }
 
 
