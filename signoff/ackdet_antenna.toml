@@ -64,6 +64,15 @@ input_ns = [0.0, 6.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# scan ports in functional mode, held to the link budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.1]
+output_ns = [0.0, 6.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -77,6 +86,36 @@ name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_context.ready", "u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the core side's ready into radio_clk, and the sample FIFO's Gray-coded pointers, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+reason = "sample FIFO words are written a full radio cycle before the write pointer that covers them crosses, and read only under the synchronized pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["radio_rst_n"]
+to = ["u_radio_reset_core.stages"]
+reason = "the radio reset also resets the core side, through its own reset synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stages[1]"]
+reason = "the core reset holds the FIFO's write side, through a reset synchronizer in radio_clk"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["res_data[0]", "res_data[1]", "res_data[2]", "res_data[3]", "res_data[4]"]
+reason = "bits 4:0 of every result-link word are zero by the word's format"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -192,6 +192,7 @@ module ackdet (
   combiner u_combiner (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .arriving       (link_res_valid),
     .arrived        (arrived),
     .head_data      (head_data),
     .take           (take),

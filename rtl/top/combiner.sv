@@ -1,6 +1,7 @@
 module combiner (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [3:0]       arriving,
   input  logic [3:0]       arrived,
   input  logic [3:0][62:5] head_data,
   output logic [3:0]       take,
@@ -21,6 +22,7 @@ module combiner (
     SOURCE_CLOSE
   } source_t;
 
+  logic        allow_result;
   logic        grant_result;
   logic        grant_user;
   logic        grant_close;
@@ -36,8 +38,9 @@ module combiner (
   combiner_order u_order (
     .clk     (clk),
     .rst_n   (rst_n),
-    .arrived (arrived),
-    .advance (marker_taken | grant_result),
+    .arriving (arriving),
+    .arrived  (arrived),
+    .taken   (take),
     .oldest  (oldest)
   );
 
@@ -54,7 +57,9 @@ module combiner (
 
   assign result_request = oldest != 4'd0 && head_word[62];
   assign marker_taken = oldest != 4'd0 && !head_word[62];
-  assign take = oldest & {4{marker_taken | grant_result}};
+  for (genvar a = 0; a < 4; a++) begin : g_take
+    assign take[a] = oldest[a] && (!head_data[a][62] || allow_result);
+  end
 
   // group close sweep
   logic       close_valid;
@@ -80,40 +85,41 @@ module combiner (
   // no entry while stage 3 is occupied, because that operation writes in the cycle the new one would read
   assign entry_open = !s3_valid;
 
+  // whether a result may enter follows from registers alone, so that the take waits only on the request
   always_comb begin
-    grant_result = 1'b0;
+    allow_result = 1'b0;
     grant_user = 1'b0;
     grant_close = 1'b0;
     if (entry_open) begin
       case (last_source)
         SOURCE_RESULT: begin
+          allow_result = !user_valid && !close_valid;
           if (user_valid)
             grant_user = 1'b1;
           else if (close_valid)
             grant_close = 1'b1;
-          else
-            grant_result = result_request;
         end
         SOURCE_USER: begin
+          allow_result = !close_valid;
           if (close_valid)
             grant_close = 1'b1;
-          else if (result_request)
-            grant_result = 1'b1;
-          else
+          else if (!result_request)
             grant_user = user_valid;
         end
         default: begin
-          if (result_request)
-            grant_result = 1'b1;
-          else if (user_valid)
-            grant_user = 1'b1;
-          else
-            grant_close = close_valid;
+          allow_result = 1'b1;
+          if (!result_request) begin
+            if (user_valid)
+              grant_user = 1'b1;
+            else
+              grant_close = close_valid;
+          end
         end
       endcase
     end
   end
 
+  assign grant_result = allow_result && result_request;
   assign user_take = grant_user;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,12 +253,13 @@ module combiner (
   logic [3:0]  s3_group;
   logic [1:0]  s3_repetition;
   logic [14:0] s3_soft_ack;
+  logic [15:0] s3_soft_less;
   logic        s3_active;
   logic [9:0]  s3_threshold;
   logic [11:0] s3_setpoint;
   logic [23:0] s3_power_step;
-  logic        s3_from_write;
-  logic        s3_from_older;
+  logic [15:0] s3_from_write;
+  logic [15:0] s3_from_older;
 
   logic        write_valid;
   logic [5:0]  write_user;
@@ -271,12 +278,11 @@ module combiner (
       s3_group <= 4'd0;
       s3_repetition <= 2'd0;
       s3_soft_ack <= 15'd0;
+      s3_soft_less <= 16'd0;
       s3_active <= 1'b0;
       s3_threshold <= 10'd0;
       s3_setpoint <= 12'd0;
       s3_power_step <= 24'd0;
-      s3_from_write <= 1'b0;
-      s3_from_older <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_is_result <= s2_is_result;
@@ -286,12 +292,26 @@ module combiner (
       s3_group <= s2_group;
       s3_repetition <= s2_repetition;
       s3_soft_ack <= s2_soft_ack;
+      s3_soft_less <= 16'(signed'(s2_soft_ack)) - 16'd1;
       s3_active <= s2_active;
       s3_threshold <= s2_threshold;
       s3_setpoint <= s2_setpoint;
       s3_power_step <= power_step;
-      s3_from_write <= s3_valid && s3_user == s2_user;
-      s3_from_older <= write_valid && write_user == s2_user;
+    end
+  end
+
+  // forwarding selects, one copy for each byte of the two words, kept so that synthesis does not merge them
+  // into one register behind a buffer tree
+  for (genvar j = 0; j < 16; j++) begin : g_forward
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_from_write[j] <= 1'b0;
+        s3_from_older[j] <= 1'b0;
+      end else begin
+        s3_from_write[j] <= s3_valid && s3_user == s2_user;
+        s3_from_older[j] <= write_valid && write_user == s2_user;
+      end
     end
   end
 
@@ -305,8 +325,13 @@ module combiner (
   logic [21:0] update_entry;
 
   // the two operations ahead of this one have not written their words yet
-  assign ack_word = s3_from_write ? write_ack : s3_from_older ? older_ack : ack_read_data;
-  assign power_word = s3_from_write ? write_power : s3_from_older ? older_power : power_read_data;
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      ack_word[b] = s3_from_write[b / 8] ? write_ack[b] : s3_from_older[b / 8] ? older_ack[b] : ack_read_data[b];
+      power_word[b] = s3_from_write[8 + b / 8] ? write_power[b]
+                      : s3_from_older[8 + b / 8] ? older_power[b] : power_read_data[b];
+    end
+  end
 
   combiner_update u_update (
     .is_result      (s3_is_result),
@@ -316,6 +341,7 @@ module combiner (
     .group          (s3_group),
     .repetition     (s3_repetition),
     .soft_ack       (s3_soft_ack),
+    .soft_less      (s3_soft_less),
     .power_step     (s3_power_step),
     .new_active     (s3_active),
     .new_threshold  (s3_threshold),

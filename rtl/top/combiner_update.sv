@@ -6,6 +6,7 @@ module combiner_update (
   input  logic [3:0]         group,
   input  logic [1:0]         repetition,
   input  logic signed [14:0] soft_ack,
+  input  logic signed [15:0] soft_less,
   input  logic signed [23:0] power_step,
   input  logic               new_active,
   input  logic [9:0]         new_threshold,
@@ -61,38 +62,144 @@ module combiner_update (
     return {sum[24], {21{!sum[24]}}};
   endfunction
 
-  // both groups are updated speculatively and the group match selects late
-  logic signed [18:0] cur_ack_sum;
-  logic signed [18:0] next_ack_sum;
-  logic signed [17:0] cur_ack_new;
-  logic signed [17:0] next_ack_new;
-  logic signed [24:0] cur_power_sum;
-  logic signed [24:0] next_power_sum;
-  logic signed [21:0] cur_power_new;
-  logic signed [21:0] next_power_new;
-  logic [7:0]         cur_count_new;
-  logic [7:0]         next_count_new;
-  logic signed [18:0] limit;
-  logic               cur_crossed;
-  logic               next_crossed;
+  function automatic logic [17:0] majority(input logic [17:0] x, input logic [17:0] y, input logic [17:0] z);
+    return (x & y) | (z & (x | y));
+  endfunction
 
-  assign cur_ack_sum = 19'(cur_ack) + 19'(soft_ack);
-  assign next_ack_sum = 19'(next_ack) + 19'(soft_ack);
+  // both groups are updated speculatively and the group match selects late
+  logic [18:0] soft_wide;
+  logic [18:0] soft_less_wide;
+  logic [18:0] cur_ack_wide;
+  logic [18:0] next_ack_wide;
+  logic [18:0] cur_ack_sum;
+  logic [18:0] next_ack_sum;
+  logic [17:0] cur_ack_new;
+  logic [17:0] next_ack_new;
+  logic [24:0] cur_power_sum;
+  logic [24:0] next_power_sum;
+  logic [21:0] cur_power_new;
+  logic [21:0] next_power_new;
+  logic [7:0]  cur_count_new;
+  logic [7:0]  next_count_new;
+
+  assign soft_wide = 19'(soft_ack);
+  assign soft_less_wide = 19'(soft_less);
+  assign cur_ack_wide = 19'(cur_ack);
+  assign next_ack_wide = 19'(next_ack);
+
+  split_adder #(.WIDTH(19), .LOW(9)) u_cur_ack_sum (
+    .a     (cur_ack_wide),
+    .b     (soft_wide),
+    .carry (1'b0),
+    .sum   (cur_ack_sum)
+  );
+
+  split_adder #(.WIDTH(19), .LOW(9)) u_next_ack_sum (
+    .a     (next_ack_wide),
+    .b     (soft_wide),
+    .carry (1'b0),
+    .sum   (next_ack_sum)
+  );
+
+  split_adder #(.WIDTH(25), .LOW(12)) u_cur_power_sum (
+    .a     (25'(cur_power)),
+    .b     (25'(power_step)),
+    .carry (1'b0),
+    .sum   (cur_power_sum)
+  );
+
+  split_adder #(.WIDTH(25), .LOW(12)) u_next_power_sum (
+    .a     (25'(next_power)),
+    .b     (25'(power_step)),
+    .carry (1'b0),
+    .sum   (next_power_sum)
+  );
+
   assign cur_ack_new = saturate_ack(cur_ack_sum);
   assign next_ack_new = saturate_ack(next_ack_sum);
-
-  assign cur_power_sum = 25'(cur_power) + 25'(power_step);
-  assign next_power_sum = 25'(next_power) + 25'(power_step);
   assign cur_power_new = saturate_power(cur_power_sum);
   assign next_power_new = saturate_power(next_power_sum);
 
   assign cur_count_new = cur_count == 8'd255 ? cur_count : cur_count + 8'd1;
   assign next_count_new = next_count == 8'd255 ? next_count : next_count + 8'd1;
 
-  assign limit = signed'({3'b000, threshold, 6'b000000});
-  // compare the sum before saturation, because a saturated sum is past every threshold anyway
-  assign cur_crossed = !cur_decided && (cur_ack_sum >= limit || cur_ack_sum <= -limit);
-  assign next_crossed = !next_decided && (next_ack_sum >= limit || next_ack_sum <= -limit);
+  // the threshold tests use the sum before saturation, because a saturated sum is past every threshold anyway
+  // each test adds the limit in carry-save form, so that it ends with the sum rather than after it
+  // sum >= limit is the sign of sum + ~limit + 1, and sum <= -limit is the sign of sum - 1 + limit
+  logic [18:0] limit;
+  logic [18:0] cur_above_bits;
+  logic [18:0] cur_above_carries;
+  logic [18:0] cur_below_bits;
+  logic [18:0] cur_below_carries;
+  logic [18:0] next_above_bits;
+  logic [18:0] next_above_carries;
+  logic [18:0] next_below_bits;
+  logic [18:0] next_below_carries;
+
+  assign limit = {3'b000, threshold, 6'b000000};
+  assign cur_above_bits = cur_ack_wide ^ soft_wide ^ ~limit;
+  assign cur_above_carries = {majority(cur_ack_wide[17:0], soft_wide[17:0], ~limit[17:0]), 1'b0};
+  assign cur_below_bits = cur_ack_wide ^ soft_less_wide ^ limit;
+  assign cur_below_carries = {majority(cur_ack_wide[17:0], soft_less_wide[17:0], limit[17:0]), 1'b0};
+  assign next_above_bits = next_ack_wide ^ soft_wide ^ ~limit;
+  assign next_above_carries = {majority(next_ack_wide[17:0], soft_wide[17:0], ~limit[17:0]), 1'b0};
+  assign next_below_bits = next_ack_wide ^ soft_less_wide ^ limit;
+  assign next_below_carries = {majority(next_ack_wide[17:0], soft_less_wide[17:0], limit[17:0]), 1'b0};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] cur_above;
+  logic [18:0] cur_below;
+  logic [18:0] next_above;
+  logic [18:0] next_below;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  split_adder #(.WIDTH(19), .LOW(9)) u_cur_above (
+    .a     (cur_above_bits),
+    .b     (cur_above_carries),
+    .carry (1'b1),
+    .sum   (cur_above)
+  );
+
+  split_adder #(.WIDTH(19), .LOW(9)) u_cur_below (
+    .a     (cur_below_bits),
+    .b     (cur_below_carries),
+    .carry (1'b0),
+    .sum   (cur_below)
+  );
+
+  split_adder #(.WIDTH(19), .LOW(9)) u_next_above (
+    .a     (next_above_bits),
+    .b     (next_above_carries),
+    .carry (1'b1),
+    .sum   (next_above)
+  );
+
+  split_adder #(.WIDTH(19), .LOW(9)) u_next_below (
+    .a     (next_below_bits),
+    .b     (next_below_carries),
+    .carry (1'b0),
+    .sum   (next_below)
+  );
+
+  logic cur_high;
+  logic cur_low;
+  logic next_high;
+  logic next_low;
+  logic cur_crossed;
+  logic next_crossed;
+  logic cur_positive;
+  logic next_positive;
+
+  assign cur_high = !cur_above[18];
+  assign cur_low = cur_below[18];
+  assign next_high = !next_above[18];
+  assign next_low = next_below[18];
+  assign cur_crossed = !cur_decided && (cur_high || cur_low);
+  assign next_crossed = !next_decided && (next_high || next_low);
+
+  // a crossed sum is positive exactly when it reaches the limit and not its negative
+  assign cur_positive = cur_high && !cur_low;
+  assign next_positive = next_high && !next_low;
 
   logic       in_cur;
   logic       in_next;
@@ -105,7 +212,7 @@ module combiner_update (
   assign in_next = group == cur_group + 4'd1;
   assign applied = active && (in_cur || in_next);
   assign crossed = in_cur ? cur_crossed : next_crossed;
-  assign positive = in_cur ? cur_ack_sum > 19'sd0 : next_ack_sum > 19'sd0;
+  assign positive = in_cur ? cur_positive : next_positive;
   assign cur_result = !cur_decided ? 2'b00 : cur_outcome ? 2'b01 : 2'b10;
 
   // results come last to leave the late sums a single select
@@ -141,14 +248,14 @@ module combiner_update (
         ack_next[8:1] = cur_count_new;
         power_next[51:30] = cur_power_new;
         if (cur_crossed)
-          ack_next[48:47] = {1'b1, cur_ack_sum > 19'sd0};
+          ack_next[48:47] = {1'b1, cur_positive};
       end
       if (applied && in_next) begin
         ack_next[26:9] = next_ack_new;
         power_next[29:8] = next_power_new;
         power_next[7:0] = next_count_new;
         if (next_crossed)
-          ack_next[46:45] = {1'b1, next_ack_sum > 19'sd0};
+          ack_next[46:45] = {1'b1, next_positive};
       end
     end
   end

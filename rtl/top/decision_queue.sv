@@ -11,8 +11,8 @@ module decision_queue (
   // an entry is {ack, overflow, user, group, outcome, bits 16:9, bit 0}, the other bits follow from these
   logic [22:0] entry [128];
   logic [6:0]  write_index;
-  logic [6:0]  read_index;
-  logic [6:0]  read_index_next;
+  logic [15:0] following_low;
+  logic [7:0]  following_high;
   logic [7:0]  count;
   logic [7:0]  count_after_push;
   logic        overflow;
@@ -25,9 +25,15 @@ module decision_queue (
   assign accept = decision_valid && count != 8'd128;
   assign leave = dec_valid && dec_ready;
   assign incoming = {decision_entry[21], overflow, decision_entry[20:0]};
-  assign read_index_next = read_index + 7'd1;
-  assign following = entry[read_index_next];
   assign count_after_push = count + 8'(accept);
+
+  // the index of the entry after the head is held as two one-hot rings, low and high bits, because a binary
+  // index would drive some 3,000 multiplexer inputs across the array
+  always_comb begin
+    following = 23'd0;
+    for (int i = 0; i < 128; i++)
+      following = following | (entry[i] & {23{following_low[i % 16] && following_high[i / 16]}});
+  end
 
   always_ff @(posedge clk) begin
     if (accept)
@@ -37,31 +43,35 @@ module decision_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= 7'd0;
-      read_index <= 7'd0;
+      following_low <= 16'd2;
+      following_high <= 8'd1;
       count <= 8'd0;
       overflow <= 1'b0;
     end else begin
       if (accept)
         write_index <= write_index + 7'd1;
-      if (leave)
-        read_index <= read_index_next;
+      if (leave) begin
+        following_low <= {following_low[14:0], following_low[15]};
+        if (following_low[15])
+          following_high <= {following_high[6:0], following_high[7]};
+      end
       count <= leave ? count_after_push - 8'd1 : count_after_push;
       if (decision_valid)
         overflow <= !accept;
     end
   end
 
-  // output register, a copy of the entry at the head
+  // output register, a copy of the entry at the head, where the late dec_ready only enables the load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
       shown <= 24'd0;
-    end else begin
-      if (!dec_valid || (leave && count == 8'd1)) begin
+    end else if (!dec_valid || dec_ready) begin
+      if (!dec_valid || count == 8'd1) begin
         dec_valid <= accept;
         if (accept)
           shown <= {incoming[22], !incoming[22], incoming[21:0]};
-      end else if (leave) begin
+      end else begin
         shown <= {following[22], !following[22], following[21:0]};
       end
     end

@@ -22,11 +22,15 @@ module result_receiver (
   logic        push;
   logic        pop;
   logic [2:0]  initial_credits;
+  logic [2:0]  count_kept;
+  logic [2:0]  count_taken;
 
   assign arrived = link_valid;
   assign head_data = count != 3'd0 ? entry[read_index] : link_data;
   assign pop = take & (count != 3'd0);
   assign push = link_valid & ~(take & (count == 3'd0));
+  assign count_kept = count + 3'(link_valid);
+  assign count_taken = count != 3'd0 ? count_kept - 3'd1 : 3'd0;
   assign credits_given = initial_credits == 3'd4;
 
   // link register, bits 63 and 4:0 carry no information
@@ -51,12 +55,14 @@ module result_receiver (
         write_index <= write_index + 2'd1;
       if (pop)
         read_index <= read_index + 2'd1;
-      count <= count + 3'(push) - 3'(pop);
+      count <= take ? count_taken : count_kept;
     end
   end
 
+  // the link register's word is always written, because the credits keep its slot free, and a word taken
+  // straight from the link register is left there unused
   always_ff @(posedge clk) begin
-    if (push)
+    if (link_valid)
       entry[write_index] <= link_data;
   end
 
