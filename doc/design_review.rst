@@ -108,3 +108,13 @@ cases, found later by reading the plan against the requirements, is entered in t
        included, and a core reset does not disturb the count. Each word carries its word number into the core
        side, so chip time is the same in all four partitions and is defined at the ports.
      - bench run ``start_chip``
+   * - S3
+     - After a radio reset the top took the raw radio reset into ``core_clk`` while each partition took the one
+       that had already passed the top's radio synchronizer. The top left reset about two radio cycles earlier,
+       and with a radio clock below about 4 MHz its 64-cycle sweep ended and its result credits were sent while the
+       partitions were still in reset, so the credits were lost and the result links stalled. Found by a bench
+       probe that held the radio clock after a release.
+     - moderate
+     - The top takes the radio reset into ``core_clk`` after its radio synchronizer, the same signal that the
+       partitions use, so both levels leave reset within a few core cycles.
+     - a bench run that holds the radio clock after a radio reset (not yet written)

@@ -230,9 +230,12 @@ Resets
 
 Each domain has its own active-low reset. The top synchronizes each (asynchronous assertion, synchronous
 deassertion) and sends the partitions the synchronized radio reset and a core reset that is the synchronized core
-reset combined with the radio reset synchronized into ``core_clk``. A partition also combines its core reset with
-its own synchronized copy of the radio reset, and holds each side of the sample FIFO in reset until both domains
-are out of reset.
+reset combined with the synchronized radio reset taken once more into ``core_clk``. A partition combines its core
+reset with its own copy of the radio reset taken into ``core_clk`` and synchronizes the result locally, and holds
+each side of the sample FIFO in reset until both domains are out of reset. Because the top and the partitions take
+the radio reset into ``core_clk`` from the same synchronized signal, they leave reset within a few core cycles of
+each other at any radio clock rate, well inside the top's 64-cycle clearing sweep that precedes its first result
+credits.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +245,8 @@ are out of reset.
    * - ``core_rst_n`` alone
      - The core domain of the top and of every partition is reset, and the sample FIFO with it. Every finger and
        user is cleared by a clearing sweep, the decision queue is emptied, and the searcher must write fingers and
-       users again. Sample time runs on. Results are dropped until each user's ``cur_group`` realigns at the first
-       close after the reset.
+       users again. Sample time runs on. Every user's ``cur_group`` is 0 after the sweep, so results count only if
+       their group is 0 or 1 until the first close after the reset realigns ``cur_group``.
    * - ``radio_rst_n`` alone
      - The radio domain restarts sample time at 0, and the whole core domain is reset as for a core reset, so all
        fingers and users are dropped. Group numbers restart with sample time, so no realignment is needed.

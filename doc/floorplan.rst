@@ -1,0 +1,141 @@
+Floorplan, clocking and power
+=============================
+
+The block is one top rectangle with four identical antenna partitions in a column along its west edge. Every
+figure in this chapter that comes from a run names it, and the runs are listed in the run records.
+
+Partition
+---------
+
+The partition is a rectangle whose width is set by the two lane buffers side by side on the north edge and whose
+height is set by the utilization of 52%, counted as standard cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - macro area
+     - 2 x 784.48 x 118.78 (lane buffers) + 784.48 x 191.34 (context memory)
+     - 336,463 um2
+   * - core width
+     - 2 x 784.48 + 3 x 20 um channels, on the 0.48 um site grid
+     - 1,629.12 um
+   * - core height
+     - (336,463 + 1.05 x synthesized cell area) / 0.52 / width, rounded up to whole 3.78 um rows
+     - 774.90 um with 304,456 um2 of cells
+   * - die
+     - core plus 4.8 um at each side and one row at top and bottom
+     - 1,638.72 x 782.46 um
+
+The factor 1.05 allows for the buffers that placement and repair add, so the placed utilization lands on the
+target. The lane buffers sit on the north edge in R0, so their pins, which are all on the macro's lower edge, face
+south into the lane logic. The context memory sits at the middle of the south edge in MX, its pins facing north
+toward the scheduler and the context port. Sample capture is at the west edge beside the sample pins, and the link
+ends are at the east edge beside the link pins. A third lane, if ``LANES`` were 3, would put its buffer in MX beside
+the context memory.
+
+Signals route on Metal1 to Metal5. The power grid is the Metal1 rails, Metal5 straps that cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps that are also the partition's supply pins.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core height
+     - four partitions of 782.46 um, three 20 um channels, and the south strip of user-state memories
+     - 3,307.50 um
+   * - core width
+     - partition width, the gap beside ``u_antenna0`` and the keep-out
+     - 2,159.04 um
+   * - keep-out
+     - a fifth of the die width by a quarter of its height, at the north-east corner
+     - 434.78 x 828.76 um
+   * - gap beside ``u_antenna0``
+     - between the partition's east edge and the keep-out
+     - 90.34 um
+
+The partitions stand in R0 from ``u_antenna0`` at the north to ``u_antenna3`` at the south, so each sample port
+enters its partition straight from the west edge. The keep-out carries a placement blockage and a routing
+obstruction on every layer. The gap beside ``u_antenna0`` carries that partition's east-edge nets south, and the
+column east of the partitions below the keep-out carries the link wiring and the core clock trunk. The two
+user-state memories lie in MX along the south edge with their pins facing north, and the combiner and packet
+decoder are placed above them at the south-east corner. The link from ``u_antenna0`` is the longest, about 2.8 mm,
+and its context sets the partition budget.
+
+The top routes signals up to TopMetal1. Its grid is TopMetal2 across the whole block, joined to the partitions'
+TopMetal1 supply pins, with TopMetal1 straps and Metal1 rails in its own cell areas. Static drop is shared out as
+2% inside a partition and 1% in the top grid.
+
+Clocks
+------
+
+``core_clk`` (8.695 ns) clocks all logic but sample capture and the write side of the sample FIFO, which run on
+``radio_clk`` (101.725 ns). The clocks are asynchronous, and every crossing is a synchronizer or a Gray-coded FIFO
+pointer whose data is held until the pointer has crossed. SRAM read data at the slow corner arrives 5.15 ns
+(256x64, 64x64) and 6.42 ns (512x64) after the clock, and every SRAM output is registered at the macro's pins. SRAM
+inputs need 0.85 to 1.05 ns of hold at the slow corner, so the clock tree clocks each SRAM about 0.8 ns ahead of
+the registers around it, which also gives the read path that much more time.
+
+Partition budget
+----------------
+
+The link ports are registered at both ends with only wire and buffers between. The first budget gives 6.1 ns
+outside the partition on ``core_clk`` for every link port, which leaves 8.695 - 0.25 - 6.1 = 2.345 ns inside after
+the setup uncertainty. The route from ``u_antenna0`` needs about 2.4 ns in the top at the slow corner. The budget is
+revised once, from flat timing of all four instances with extracted parasitics of both levels, and the table of
+each port's budget and its worst flat slack is in the budget chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``cfg_valid``, ``cfg_data``, ``res_credit``
+     - ``core_clk``
+     - 6.1 ns
+     -
+   * - ``cfg_credit``, ``res_valid``, ``res_data``
+     - ``core_clk``
+     -
+     - 6.1 ns
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 6.1 ns
+     -
+   * - ``sample_data``, ``sample_strobe``, ``radio_rst_n``
+     - ``radio_clk``
+     - 46 ns
+     -
+   * - ``scan_in``, ``scan_out``
+     - shift clocks
+     - 10 ns
+     - 10 ns
+
+The partition's ``core_rst_n`` feeds a local reset synchronizer, so the timed input reaches only two flops and the
+reset tree starts from a local register with the whole cycle to spread.
+
+Test
+----
+
+Scan flops replace every flop but the synchronizer stages, which stay off the chains. Each chain holds one clock
+domain. A partition has four chains: chain 0 holds its radio domain and chains 1 to 3 its core domain, of about
+2,900 flops in all with ``LANES`` at 2. At 25 MHz a chain of 1,000 flops shifts in 40 us. The top has four chains of
+its own (16 to 19), and the partitions' chains reach the top's scan ports directly.
+
+Sizing
+------
+
+``LANES`` is 2. The first synthesis and placement with two lanes gave 22,842 cells as placed per partition and
+36,284 in the top, 127,652 across all levels. Three lanes add one lane of about 5,500 cells and one lane buffer per
+partition, so two lanes, the smaller accepted value, come nearest the planned 76,000. The count is above the plan
+because the decision queue of 128 words and the setpoint copies are held in flops, and because every flop in
+this kit carries a reset pin.

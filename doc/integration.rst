@@ -1,0 +1,42 @@
+Integration notes
+=================
+
+The block is delivered as one hardened macro, ``ackdet``, with its GDS, LEF abstract, Liberty views for the slow,
+typical and fast corners, the gate netlist, SPEF and the SDC of each mode. The four antenna partitions are merged
+into its GDS and netlist. ``make handoff`` writes these views under ``build/handoff``.
+
+Placement at the chip level
+---------------------------
+
+The block is placed in R0 with its west edge toward the radio interface, its south edge toward the searcher and
+its east edge toward the MAC. The chip's PLL keep-out must coincide with the block's empty north-east corner (a
+fifth of the width by a quarter of the height), which holds no cell, macro or wire of the block on any layer.
+Supply enters on TopMetal2, which the block uses across its whole area. The chip grid must meet the block's
+TopMetal2 straps, and the static drop at the block's TopMetal2 pins must be counted against the chip's own budget,
+since the block uses 3% of the supply inside (2% in a partition and 1% in its top grid).
+
+Clocks and resets
+-----------------
+
+``core_clk`` must be 115 MHz or slower and ``radio_clk`` 9.8304 MHz, with no phase relation between them. Both
+resets are asynchronous and active low, and each may be asserted alone. After a reset of either domain the block
+clears every finger and user, drops its pending decisions, and holds ``cfg_ready`` low until its clearing sweeps
+end. The searcher must then write every user and finger again. Sample time restarts only with ``radio_rst_n``, so
+finger start times written after a core reset alone refer to the running sample count.
+
+Ports and timing
+----------------
+
+The port budgets at the block boundary are those of the timing targets in the specification: samples 45 ns on
+``radio_clk``, configuration 3.5 ns and decisions 4.3 ns on ``core_clk``, scan ports 10 ns in shift. Inputs are
+characterized for a sg13g2_buf_4 driver and outputs for 10 fF. ``cfg_ready`` and ``dec_data``, ``dec_valid`` come
+straight from registers, and ``dec_ready`` and ``cfg_valid``, ``cfg_data`` go straight into registers, so no
+combinational path crosses the block.
+
+Test
+----
+
+``test_mode`` must be 1 through every scan operation and ``scan_en`` 1 while shifting. With ``test_mode`` at 1 the
+block's internal resets follow the reset pins directly, which the tester must hold high while shifting. The 20
+chains are described in the test section of the floorplan chapter, each in one clock domain. The BIST ports of the SRAMs are
+tied inactive and are not brought out.

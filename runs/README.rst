@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that reached a stage, newest last. Slack is at the slow corner for setup and the fast corner for
+hold, from the flow's own report unless the row says signoff. Cells are standard cells as placed, other than fill,
+decap and antenna cells. A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - place-1
+     - 2a9acf3
+     - ``ackdet_antenna``
+     - detailed placement
+     - -0.44
+     - -29.47
+     - -0.79 (before the tree)
+     -
+     -
+     - 22,842
+     - 1,282,000 (die)
+   * - place-1
+     - 2a9acf3
+     - ``ackdet``
+     - detailed placement
+     - -0.88
+     - -61.34
+     - -0.40 (before the tree)
+     -
+     -
+     - 36,284
+     - 7,207,000 (die)
+   * - route-1
+     - 923d029
+     - ``ackdet_antenna``
+     - GDS
+     - +0.33
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - 24,155
+     - 1,368,954 (die)
+   * - signoff-antenna-1
+     - 923d029
+     - ``ackdet_antenna``
+     - whole signoff run
+     - +0.178 (signoff)
+     - 0.00
+     - +0.050 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 24,164
+     - 1,368,954 (die)
