@@ -52,7 +52,9 @@
       "+test=reconfig +radio_ns=20",
       "+test=burst",
       "+test=links",
-      "+test=slow +radio_ns=500"
+      "+test=slow +radio_ns=500",
+      "+test=groups +radio_ns=20",
+      "+test=hold +radio_ns=20"
     ]
   },
   "spec": "doc/specification.rst",

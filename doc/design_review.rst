@@ -23,7 +23,7 @@ cases, found later by reading the plan against the requirements, is entered in t
      - The FIFO is reset as one unit: each reset is synchronized into the other domain and both sides are held
        until both are out. Capture discards samples until the core side and its clearing sweep are ready, and
        every finger is cleared after either reset.
-     - bench runs ``reset_core`` and ``reset_radio``
+     - bench run ``resets``
    * - R2
      - A lane loads finger 17 at cycle 1 and stores it at cycle 41. A write of a new delay and code state at
        cycle 20 is overwritten by the store, and a load between the two words of a write mixes old and new
@@ -38,7 +38,7 @@ cases, found later by reading the plan against the requirements, is entered in t
      - serious
      - The combiner never waits for the decision queue. The queue holds one group's decisions and on overflow
        drops a decision and flags the next word.
-     - bench run ``decisions``
+     - bench run ``channels``
    * - R4
      - With every flop on a chain, the reset synchronizer stages shift chain data onto the distributed resets,
        and every 0 that passes clears the domain, so no chain can be flushed.
@@ -54,19 +54,19 @@ cases, found later by reading the plan against the requirements, is entered in t
      - Each context carries a group and batch, each result its group and repetition, each partition sends a
        chip-time marker 768 chips after each boundary, and each user word keeps current and next group sums.
        Closes and results share one hazard-checked pipeline.
-     - bench run ``spread``
+     - bench run ``channels``
    * - R6
      - A short PN pair (30 bits), long-code state and mask (42 each), delay and user need 130 bits before the
        pilot estimate, above the finger's two words. A mask table in flops would cost about 2,700 scan flops.
      - moderate
      - The long-code state is stored in the shifted form whose bit 0 is the masked code, so no mask is stored.
-     - bench run ``masks``
+     - bench run ``channels``
    * - R7
      - If the queue advances on a copy of ``dec_ready`` delayed by a cycle, a word taken at edge k is offered
        again at k + 1 and taken twice, or a word is lost when ready falls.
      - moderate
      - The output register at the east pins advances when ``dec_valid`` and ``dec_ready`` are high at one edge.
-     - bench run ``decisions``
+     - bench run ``channels``
    * - R8
      - At a width of 2,080 um the keep-out starts at 1,664 um and the partitions end at 1,640 um, so about 110
        east-edge nets of ``u_antenna0`` have about 92 vertical tracks and no room for repeaters.
@@ -98,7 +98,7 @@ cases, found later by reading the plan against the requirements, is entered in t
      - Every finger write names the sample time (``start``), group and batch at which its code states are valid.
        The finger resumes exactly there. A write whose batch is more than 1,000 samples old when a lane loads it
        disables the finger.
-     - bench run ``start_chip``
+     - bench run ``reconfig``
    * - S2
      - Ready crosses into ``radio_clk`` through a synchronizer in each partition and rises near a strobe, so one
        partition packs sample n first and another n + 1. Their buffers and boundaries differ by half a chip until
@@ -107,7 +107,7 @@ cases, found later by reading the plan against the requirements, is entered in t
      - Each partition counts strobes from the release of the one synchronized radio reset, discarded samples
        included, and a core reset does not disturb the count. Each word carries its word number into the core
        side, so chip time is the same in all four partitions and is defined at the ports.
-     - bench run ``start_chip``
+     - bench run ``resets``
    * - S3
      - After a radio reset the top took the raw radio reset into ``core_clk`` while each partition took the one
        that had already passed the top's radio synchronizer. The top left reset about two radio cycles earlier,
@@ -117,4 +117,4 @@ cases, found later by reading the plan against the requirements, is entered in t
      - moderate
      - The top takes the radio reset into ``core_clk`` after its radio synchronizer, the same signal that the
        partitions use, so both levels leave reset within a few core cycles.
-     - a bench run that holds the radio clock after a radio reset (not yet written)
+     - bench run ``hold``

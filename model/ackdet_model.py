@@ -383,12 +383,27 @@ def user_decisions(user, results, barriers, delivered_by, last_phase):
         possible, none_possible, _ = crossing_bound(accumulator.results, accumulator.threshold)
         return tuple(sorted({outcome for outcome, _ in possible} | ({OUTCOME_NONE} if none_possible else set())))
 
+    def dropped_across(barrier, group):
+        if barrier.kind == "close":
+            following = (barrier.group + 1) % 16
+            after = state["active"] and group in (following, (following + 1) % 16)
+        elif barrier.kind == "user":
+            after = barrier.active and group in sums
+        else:
+            after = False
+        return not (state["active"] and group in sums) and not after
+
     clear_all()
     pending = sorted(results, key=lambda item: item.window.early)
     for barrier in barriers:
         here = [item for item in pending if item.window.early <= barrier.window.late]
         for item in here:
             straddles = item.window.late >= barrier.window.early
+
+            # a result that neither side of the barrier counts may fall on either side
+            if straddles and dropped_across(barrier, item.result.group):
+                pending.remove(item)
+                continue
             if straddles and not (barrier.kind == "close" and state["current"] == barrier.group % 16
                                   and item.result.group == (barrier.group + 1) % 16):
                 if barrier.kind == "reset" and item.optional:

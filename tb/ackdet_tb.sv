@@ -18,6 +18,7 @@ module ackdet_tb;
   localparam int EVENT_CFG_GAPS = 6;
   localparam int EVENT_END = 7;
   localparam int EVENT_CLOCK_PAUSE = 8;
+  localparam int EVENT_CORE_RESET_LATER = 9;
 
   logic core_clk;
   logic core_rst_n;
@@ -90,6 +91,7 @@ module ackdet_tb;
   bit radio_reset_request;
   int radio_reset_hold;
   int radio_reset_phases;
+  int radio_release_pause;
   bit radio_in_reset;
   longint radio_release_cycle;
   int edges_since_release;
@@ -557,10 +559,16 @@ module ackdet_tb;
           radio_in_reset = 1'b1;
           radio_assert_cycle = cycle;
           partition_radio_cycle = -1;
+          radio_release_pause = int'(argument[31:16]);
           radio_reset_hold = int'(argument[15:8]);
           radio_reset_phases = int'(argument[7:0]);
           event_epoch++;
           radio_reset_request = 1'b1;
+        end
+        EVENT_CORE_RESET_LATER: begin
+          core_reset_hold = int'(argument[15:0]);
+          core_reset_target = cycle + longint'(argument[31:16]);
+          core_reset_pending = 1'b1;
         end
         EVENT_DEC_READY: ready_mode = int'(argument);
         EVENT_CFG_GAPS: gap_level = int'(argument);
@@ -619,6 +627,10 @@ module ackdet_tb;
         edge_count = 0;
         sample_time = 0;
         epoch = event_epoch;
+
+        // the clock may stay still from the release on, before the top's synchronizer has seen it
+        if (radio_release_pause > 0)
+          radio_hold_ns = real'(radio_release_pause) * core_ns;
       end
       if (radio_in_reset) begin
         drive_junk(edge_count);
@@ -822,6 +834,7 @@ module ackdet_tb;
     radio_reset_request = 1'b0;
     radio_reset_hold = 0;
     radio_reset_phases = 0;
+    radio_release_pause = 0;
     radio_in_reset = 1'b1;
     radio_release_cycle = -1;
     edges_since_release = 0;

@@ -26,6 +26,7 @@ EVENT_DEC_READY = 5
 EVENT_CFG_GAPS = 6
 EVENT_END = 7
 EVENT_CLOCK_PAUSE = 8
+EVENT_CORE_RESET_LATER = 9
 
 READY_LOW, READY_HIGH, READY_TOGGLE, READY_RANDOM = range(4)
 
@@ -141,6 +142,7 @@ class Epoch:
     phase_ends: dict = dataclasses.field(default_factory=dict)
     ready_modes: list = dataclasses.field(default_factory=list)  # (time, mode)
     first_phase: int = 0
+    lost: dict = dataclasses.field(default_factory=dict)        # word lost at a reset: word whose data it keeps
 
 
 # Latencies that the cases assume, in core cycles. A due finger waits at most one scheduler pass and the
@@ -263,33 +265,48 @@ class Case:
     def cfg_gaps(self, time, level):
         self.event(time, EVENT_CFG_GAPS, level)
 
-    def core_reset(self, time, hold_cycles=40, after_release=0):
+    def core_reset(self, time, hold_cycles=40, after_release=0, later=0, lost_word=None):
         """A core reset at time, or with after_release a number of core cycles after the release of the reset
-        before, which the bench waits for from time on."""
+        before, which the bench waits for from time on, or with later a number of core cycles after time.
+
+        lost_word is given when the radio clock stands still from time through the reset and the sweep. Sample
+        time then stops, and the buffers miss only that word, which still holds the word 256 before it."""
         if after_release:
             time = max(time, self.release + self.samples(after_release))
             event_time = self.release
         else:
             event_time = time
+        frozen = lost_word is not None
+
         # words still queued at the reset are taken once the top's sweep is over
-        delay = self.samples(hold_cycles + SWEEP_CYCLES) + 1
+        delay = 1 if frozen else self.samples(hold_cycles + SWEEP_CYCLES) + 1
         epoch = len(self.epochs) - 1
         self.events = [event[:5] + (event[5] + delay,) if event[0] == epoch and event[4] == EVENT_DEADLINE
                        and event[5] >= time else event for event in self.events]
-        self.event(event_time, EVENT_CORE_RESET, after_release << 16 | hold_cycles)
+        if later:
+            self.event(event_time, EVENT_CORE_RESET_LATER, later << 16 | hold_cycles)
+        else:
+            self.event(event_time, EVENT_CORE_RESET, after_release << 16 | hold_cycles)
         self.epoch.phase_ends[self.phase] = time
         self.phase += 1
-        release = time + self.samples(hold_cycles) + 1
+        release = time + 1 if frozen else time + self.samples(later + hold_cycles) + 1
         self.release = release
-        self.reset_end = release + self.samples(80)
+        self.reset_end = release if frozen else release + self.samples(80)
         self.epoch.resets.append((Window(time, self.reset_end), self.phase - 1))
-        self.epoch.clears.append((Window(time, release), release + self.timing.ready))
-        self.queue_free = release + self.samples(SWEEP_CYCLES)
+        if frozen:
+            self.epoch.clears.append((Window(time, release), 0))
+            self.epoch.lost[lost_word] = lost_word - 256
+            self.queue_free = release
+        else:
+            self.epoch.clears.append((Window(time, release), release + self.timing.ready))
+            self.queue_free = release + self.samples(SWEEP_CYCLES)
         self.dec_ready(time, READY_HIGH)
 
-    def radio_reset(self, time, hold_edges=6, phases=(0, 0, 0, 0)):
-        """Strobe phase k puts the first strobe after the release on radio edge k + 1."""
-        argument = hold_edges << 8 | sum(phase << (2 * antenna) for antenna, phase in enumerate(phases))
+    def radio_reset(self, time, hold_edges=6, phases=(0, 0, 0, 0), pause=0):
+        """Strobe phase k puts the first strobe after the release on radio edge k + 1. With pause the radio clock
+        stands still for that many core cycles from the release, which sample time does not see."""
+        argument = pause << 16 | hold_edges << 8 | sum(phase << (2 * antenna) for antenna, phase in enumerate(phases))
+        self.pause_cycles += pause
         self.event(time, EVENT_RADIO_RESET, argument)
         self.epoch.length = max(self.epoch.length, time)
         self.epoch.phase_ends[self.phase] = time
@@ -341,11 +358,12 @@ class Case:
         self.results = []
         for number, epoch in enumerate(self.epochs):
             results = []
+            buffers = [self.buffer_view(stream, epoch) for stream in streams]
             for (antenna, index), writes in sorted(epoch.finger_writes.items()):
                 history = [("clear", window, ready) for window, ready in epoch.clears]
                 history += [("write", window, finger) for window, finger in writes]
                 history.sort(key=lambda entry: entry[1].early)
-                results += model.finger_results(streams[antenna], antenna, index, history, self.timing,
+                results += model.finger_results(buffers[antenna], antenna, index, history, self.timing,
                                                 epoch.length)
             closes = []
             phase_of = self.phase_at(epoch)
@@ -364,6 +382,14 @@ class Case:
             self.results.append(results)
             self.expectations += [(number, item) for item in model.epoch_decisions(
                 results, epoch.user_writes, closes, epoch.resets, self.delivered(epoch), phase_of(epoch.length))]
+
+    def buffer_view(self, stream, epoch):
+        """Samples as a lane reads them from its buffer, where a word that capture never wrote still holds the
+        word written 256 words before it."""
+        view = stream.copy()
+        for word, kept in epoch.lost.items():
+            view[4 * word:4 * word + 4] = stream[4 * kept:4 * kept + 4]
+        return view
 
     def phase_at(self, epoch):
         def phase(time):
@@ -1056,6 +1082,120 @@ def build_slow():
     return case
 
 
+def groups():
+    case = Case("groups", 20.0, seed=83, service_cycles=SERVICE_CYCLES + 80)
+    case.noise_bits = 2
+    case.initial_phases = (2, 2, 2, 2)
+    paired = case.transmitter(1, pilot=8, ack=12, symbols=(1, -1, 0, 1, -1, 0, 1, -1, 0))
+    ahead = case.transmitter(2, pilot=8, ack=12, symbols=(-1, 1, 0, -1, 1, 0, -1, 1, 0))
+    paths = {"paired": case.path(0, paired, 150, magnitude=30), "ahead": case.path(0, ahead, 210, magnitude=30)}
+    case.prepare_codes(model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+    for user in range(3):
+        case.write_user(0, user, True, 1023, 16)
+
+    # six fingers due together, labelled eight groups ahead of their samples, so that the combiner drops
+    # every result they send
+    for k in range(6):
+        finger = dataclasses.replace(case.finger(paths["ahead"], 0, 1), group=8)
+        case.write_finger(0, 0, 200 + k, finger)
+
+    # pairs of packets to antenna 0 with k unknown words between them, which the top drops, so that across the
+    # pairs the second packet reaches the configuration receiver at each depth of its buffer while the first
+    # one leaves it
+    spacer = 0x3 << 28
+    for k in range(8):
+        case.write_finger(200, 0, 20 + 2 * k, model.Finger())
+        if k:
+            case.send(200, [spacer | k] * k)
+        case.write_finger(200, 0, 21 + 2 * k, case.finger(paths["paired"], 0, 2))
+        case.send(200, [spacer] * 20)
+
+    # the core clock stops across the marker word of group 1, so that it and the word after it wait together
+    case.pause_clock(4 * model.marker_word(1) + 2, 80, edges=0, core=True)
+
+    # the run goes on through the close of group 8, the first whose number needs bit 3
+    case.end(model.marker_sample(8) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_groups():
+    case = groups()
+    case.evaluate()
+    return case
+
+
+def hold(settings=None):
+    settings = settings or {}
+    case = Case("hold", 20.0, seed=97)
+    case.noise_bits = 2
+    case.initial_phases = (2, 2, 2, 2)
+    paths = {}
+    transmitters = {user: case.transmitter(user, pilot=8, ack=12, symbols=(1, -1)) for user in (3, 4, 5, 6)}
+    paths["lost"] = case.path(0, transmitters[3], 244, magnitude=30)
+    paths["held"] = case.path(0, transmitters[4], 188, magnitude=30)
+    for antenna in range(4):
+        paths[(antenna, 5)] = case.path(antenna, transmitters[5], 120 + 40 * antenna, magnitude=26)
+        paths[(antenna, 6)] = case.path(antenna, transmitters[6], 230 + 10 * antenna, magnitude=26)
+    case.prepare_codes(model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+
+    # epoch 0: the radio clock stops in the middle of a word, with a core reset and its sweep inside the stop,
+    # so that the buffers miss that one word and keep the one 256 words before it, which was written
+    lost = 470
+    case.pause_clock(4 * lost + 2, 1500, edges=0)
+    case.core_reset(4 * lost + 2, hold_cycles=30, later=200, lost_word=lost)
+    for user in (3, 4):
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(4 * lost + 2, user, True, threshold, setpoint)
+
+    # a batch over the lost word, labelled the last of its group so that its ACK decision rests on it alone
+    pilot = settings.get("pilot", (0, 0))
+    finger = dataclasses.replace(case.finger(paths["lost"], 0, 6, pilot=pilot), batch=11)
+    case.write_finger(4 * lost + 2, 0, 10, finger)
+
+    # Three fingers come due together, and the third one waits in the second slot of lane 0 from sample 2252 to
+    # 2267 of this run. The write that disables it is sent at sample 2260 and must wait for its store.
+    for k in range(3):
+        case.write_finger(4 * lost + 2, 0, 60 + k, case.finger(paths["held"], 0, 7))
+    case.write_finger(2260, 0, 62, case.finger(paths["held"], 0, 7, enable=0))
+    case.radio_reset(model.marker_sample(0) + case.timing.close + case.timing.drain + 40, pause=1500)
+
+    # epoch 1: the radio clock stands still from the release of the radio reset, and the links still carry
+    # every result afterwards
+    for user in (5, 6):
+        case.write_user(IMMEDIATE, user, True, 1023, 16)
+    for antenna in range(4):
+        for user in (5, 6):
+            case.write_finger(IMMEDIATE, antenna, user, case.finger(paths[(antenna, user)], 0, 0))
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def tune_lost_word(case, path, batch, tries=4000):
+    """A pilot estimate and threshold at which the batch's ACK value crosses the threshold only if the lost word
+    was written after all."""
+    written = synthesize(case)[path.antenna]
+    kept = case.buffer_view(written, case.epochs[0])
+    start = 2 * model.BATCH_CHIPS * batch + path.delay
+    for _ in range(tries):
+        pilot = (case.random.randrange(-1000, 1000), case.random.randrange(-1000, 1000))
+        finger = case.finger(path, 0, batch, pilot=pilot)
+        missed = abs(model.run_batch(kept, start, finger)[0].soft)
+        threshold = abs(model.run_batch(written, start, finger)[0].soft) // 64
+        if 1 <= threshold <= 1023 and missed < 64 * threshold:
+            return pilot, threshold
+    raise model.ModelError("no pilot estimate separates the lost word")
+
+
+def build_hold():
+    draft = hold()
+    pilot, threshold = tune_lost_word(draft, draft.paths_by_finger["lost"], 6)
+    case = hold({"pilot": pilot, 3: (threshold, 16)})
+    case.evaluate()
+    return case
+
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
@@ -1064,6 +1204,8 @@ RUNS = {
     "burst": build_burst,
     "links": build_links,
     "slow": build_slow,
+    "groups": build_groups,
+    "hold": build_hold,
 }
 
 

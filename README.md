@@ -52,7 +52,7 @@ packages it needs and checks that the rest is present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench and mutants at both levels, the four-state simulation, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make place-top` | synthesis and placement of the partition, its views, then synthesis and placement of the top |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts |
 
