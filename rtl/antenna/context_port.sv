@@ -73,7 +73,7 @@ module context_port #(
       end
       if (!load_found && lane_request[lane] && !lane_store[lane]) begin
         load_found = 1'b1;
-        load_lane  = LANE_BITS'(lane);
+        load_lane  = lane;
       end
     end
   end
