@@ -13,3 +13,33 @@ ci-early-top:
 	$(MAKE) --no-print-directory $(ANTENNA_VIEWS) VIEW_SOURCE=3_3_place_gp
 	$(TOP) synth
 	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4
+
+# the project's own sign-off scripts, which make signoff runs after the two signoff runs
+SIGNOFF_SCRIPTS = flat-timing budget-table scan-shift check-targets check-floorplan four-state
+.PHONY: flat-timing budget-table scan-shift check-targets four-state handoff
+
+FLAT = build/own_checks/flat
+flat-timing:
+	mkdir -p $(FLAT)
+	for corner in slow fast; do \
+		FLAT_ODB=$(TOP_RESULTS)/6_final.odb FLAT_CORNER=$$corner FLAT_SPEF=$(FLAT)/ackdet_$$corner.spef \
+			openroad -no_splash -exit scripts/flat_extract.tcl || exit 1; \
+	done
+	for mode in func shift; do for corner in slow fast; do \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(FLAT)/ackdet_$$corner.spef \
+			sta -no_splash -exit scripts/flat_timing.tcl || exit 1; \
+	done; done
+
+budget-table:
+	python3 scripts/budget_table.py
+
+scan-shift:
+	tests/scan/run.sh
+	! tests/scan/run.sh --bad partition
+
+check-targets:
+	openroad -python -no_splash -exit scripts/check_targets.py
+
+four-state:
+	tests/four_state/run.sh
+	! tests/four_state/run.sh --bad
