@@ -23,64 +23,107 @@ TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_FLOW_DIR)/ackdet/config.mk VERILOG_FILES="
 ANTENNA_RESULTS = $(WORK)/results/ihp-sg13g2/ackdet_antenna/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK)/results/ihp-sg13g2/ackdet/$(FLOW_VARIANT)
 
-.PHONY: synth-antenna floorplan-antenna place-antenna abstract-antenna checks-antenna report-antenna
-.PHONY: synth-top floorplan-top place-top checks-top report-top
+.PHONY: synth-antenna floorplan-antenna place-antenna cts-antenna grt-antenna route-antenna final-antenna
+.PHONY: abstract-antenna checks-antenna report-antenna
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top checks-top report-top
 .PHONY: checks-antenna-bad check-floorplan check-floorplan-antenna check-floorplan-bad ci-flow
+.PHONY: antenna top signoff stamps-antenna stamps-top
 
-# a changed flow script makes its stage stale, and ORFS rebuilds from there
-KIT_SCRIPTS = $(addprefix $(PROJECT_FLOW_DIR)/,kit.mk tracks.tcl fastroute.tcl session.tcl)
-STALE = rm -f $@
+# content stamps
+# A stage is redone when the content of what it reads changes, never for a file's date alone, because a fresh
+# checkout lays every file anew. The stamps of a level are written from the settings that ORFS resolves, and a
+# stamp file is rewritten only when its content differs, so make's dates among built files then do the rest.
+SYNTH_SETTINGS = VERILOG_FILES SDC_FILE PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES CORNERS \
+	SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND ABC_AREA ABC_CLOCK_PERIOD_IN_PS \
+	POST_SYNTH_TCL SCAN_EXCLUDED_MODULES SCAN_CHAINS
+FLOORPLAN_SETTINGS = PRE_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL PDN_TCL MAKE_TRACKS FASTROUTE_TCL \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER REMOVE_ABC_BUFFERS
+PLACE_SETTINGS = PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL POST_DETAIL_PLACE_TCL CAP_MARGIN SLEW_MARGIN
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL PROJECT_SDC \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SRAM_CLOCK_LEAD
+GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR CAP_MARGIN SLEW_MARGIN
+ROUTE_SETTINGS = FILL_CELLS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
+FINAL_SETTINGS = GDS_FILES ADDITIONAL_GDS RCX_RULES
+VIEW_SETTINGS = VIEW_SCRIPT PROJECT_SDC SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES
+STAGES = SYNTH FLOORPLAN PLACE CTS GRT ROUTE FINAL VIEW
+STAMP_SETTINGS = $(sort $(foreach stage,$(STAGES),$($(stage)_SETTINGS)))
+stamp_stages = $(foreach stage,$(STAGES),$(call lowercase,$(stage))=$(subst $(space),$(comma),$(strip $($(stage)_SETTINGS))))
+lowercase = $(shell echo $(1) | tr A-Z a-z)
+space := $(subst ,, )
+comma := ,
+ANTENNA_STAMPS = $(WORK)/stamps/ackdet_antenna/$(FLOW_VARIANT)
+TOP_STAMPS = $(WORK)/stamps/ackdet/$(FLOW_VARIANT)
+VIEW_SCRIPT = $(PROJECT_FLOW_DIR)/abstract.tcl
 
-$(ANTENNA_RESULTS)/2_1_floorplan.odb: $(KIT_SCRIPTS) $(addprefix $(PROJECT_FLOW_DIR)/ackdet_antenna/,config.mk size.tcl)
-	$(STALE)
-$(ANTENNA_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_FLOW_DIR)/ackdet_antenna/,macros.tcl pins.tcl)
-	$(STALE)
-$(ANTENNA_RESULTS)/2_4_floorplan_pdn.odb: $(PROJECT_FLOW_DIR)/ackdet_antenna/pdn.tcl
-	$(STALE)
-$(ANTENNA_RESULTS)/3_3_place_gp.odb: $(PROJECT_FLOW_DIR)/connect.tcl
-	$(STALE)
+stamps-antenna:
+	@$(ANTENNA) VIEW_SCRIPT=$(VIEW_SCRIPT) $(addprefix print-,$(STAMP_SETTINGS)) | \
+		$(PYTHON) scripts/stage_stamp.py $(ANTENNA_STAMPS) $(stamp_stages)
 
-$(TOP_RESULTS)/2_1_floorplan.odb: $(KIT_SCRIPTS) $(addprefix $(PROJECT_FLOW_DIR)/ackdet/,config.mk size.tcl)
-	$(STALE)
-$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(PROJECT_FLOW_DIR)/ackdet/,macros.tcl pins.tcl)
-	$(STALE)
-$(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PROJECT_FLOW_DIR)/ackdet/pdn.tcl
-	$(STALE)
-$(TOP_RESULTS)/3_3_place_gp.odb: $(PROJECT_FLOW_DIR)/connect.tcl
-	$(STALE)
+# the top's stamps read the partition's views and GDS, so those are built first
+stamps-top: | $(ANTENNA_VIEWS) $(ANTENNA_RESULTS)/6_final.gds
+	@$(TOP) VIEW_SCRIPT=$(VIEW_SCRIPT) $(addprefix print-,$(STAMP_SETTINGS)) | \
+		$(PYTHON) scripts/stage_stamp.py $(TOP_STAMPS) $(stamp_stages)
 
-ANTENNA_STAGES = $(addprefix $(ANTENNA_RESULTS)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_4_floorplan_pdn.odb 3_3_place_gp.odb)
-TOP_STAGES = $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_4_floorplan_pdn.odb 3_3_place_gp.odb)
+$(ANTENNA_STAMPS)/%.stamp: stamps-antenna
+	@test -f $@
+$(TOP_STAMPS)/%.stamp: stamps-top
+	@test -f $@
 
-# partition
-synth-antenna:
-	$(ANTENNA) synth
+# stages of each level, each from the database of the one before
+define stages
+$(1)_STAGES = $$(addprefix $$($(1)_RESULTS)/,1_synth.odb 2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds)
 
-floorplan-antenna: $(ANTENNA_STAGES)
-	$(ANTENNA) floorplan
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.stamp
+	$$($(1)) do-yosys-canonicalize do-yosys do-1_synth
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_STAMPS)/floorplan.stamp
+	$$($(1)) do-floorplan
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_STAMPS)/place.stamp
+	$$($(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts.stamp
+	$$($(1)) do-cts
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/grt.stamp
+	$$($(1)) do-5_1_grt
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/route.stamp
+	$$($(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.stamp
+	$$($(1)) do-finish
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)) do-gds
+endef
 
-place-antenna: $(ANTENNA_STAGES)
-	$(ANTENNA) place
+# the top reads the partition's views, and its GDS takes in the partition's
+ANTENNA_VIEWS = $(ANTENNA_RESULTS)/ackdet_antenna.lef $(foreach corner,slow fast typ,$(ANTENNA_RESULTS)/ackdet_antenna_$(corner).lib)
+$(eval $(call stages,ANTENNA))
+$(eval $(call stages,TOP))
 
-# views for the top, one corner per session, from the placed partition until it is routed
-VIEW_SOURCE ?= 3_place
-ANTENNA_VIEWS = $(foreach corner,slow fast typ,$(ANTENNA_RESULTS)/ackdet_antenna_$(corner).lib)
+synth-antenna: $(ANTENNA_RESULTS)/1_synth.odb
+floorplan-antenna: $(ANTENNA_RESULTS)/2_floorplan.odb
+place-antenna: $(ANTENNA_RESULTS)/3_place.odb
+cts-antenna: $(ANTENNA_RESULTS)/4_cts.odb
+grt-antenna: $(ANTENNA_RESULTS)/5_1_grt.odb
+route-antenna: $(ANTENNA_RESULTS)/5_route.odb
+final-antenna: $(ANTENNA_RESULTS)/6_final.gds
+antenna: final-antenna abstract-antenna
 
-abstract-antenna: place-antenna
-	$(MAKE) --no-print-directory $(ANTENNA_VIEWS)
+synth-top: $(TOP_RESULTS)/1_synth.odb
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.gds
+top: final-top
 
-$(ANTENNA_RESULTS)/ackdet_antenna_%.lib: $(ANTENNA_RESULTS)/$(VIEW_SOURCE).odb $(PROJECT_FLOW_DIR)/abstract.tcl
-	$(ANTENNA) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$*
+# partition views from the routed database, one corner per session, because a view written with several
+# corners loaded gets the slow clock-to-output
+VIEW_SOURCE ?= 6_final
+abstract-antenna: $(ANTENNA_VIEWS)
 
-# top
-synth-top: abstract-antenna
-	$(TOP) synth
-
-floorplan-top: synth-top $(TOP_STAGES)
-	$(TOP) floorplan
-
-place-top: synth-top $(TOP_STAGES)
-	$(TOP) place
+$(ANTENNA_RESULTS)/ackdet_antenna.lef: $(ANTENNA_RESULTS)/ackdet_antenna_slow.lib
+$(ANTENNA_RESULTS)/ackdet_antenna_%.lib: $(ANTENNA_RESULTS)/$(VIEW_SOURCE).odb $(ANTENNA_STAMPS)/view.stamp
+	$(ANTENNA) run RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=abstract_$* VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$*
 
 # stage checks against the committed constraints, on the placed database unless told otherwise
 CHECK_STAGE ?= 3_place
@@ -122,12 +165,21 @@ check-floorplan-bad:
 	@mkdir -p build
 	! $(FLOORPLAN_CHECK) --antenna-odb $(ANTENNA_CHECKED) --antenna-config tests/cases/floorplan_bad/ackdet_antenna.mk > build/floorplan_bad.log 2>&1
 	grep -q '^FAIL partition routing layers' build/floorplan_bad.log
+	grep -q '^FAIL partition scan chains: chain 0 on radio_clk, planned on core_clk' build/floorplan_bad.log
 	@echo "check_floorplan.py rejects tests/cases/floorplan_bad"
 
 # ci: the partition through global placement, with the stage and floorplan checks
-ci-flow: synth-antenna $(ANTENNA_STAGES)
-	$(ANTENNA) 3_3_place_gp
+ci-flow: $(ANTENNA_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory checks-antenna checks-antenna-bad CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan-antenna check-floorplan-bad ANTENNA_CHECKED=$(ANTENNA_RESULTS)/3_3_place_gp.odb
+
+# sign-off of both levels built from the sources, then the project's own scripts, each run whatever the others gave
+SIGNOFF_SCRIPTS ?=
+signoff: antenna top
+	status=0; \
+	signoff run signoff/ackdet_antenna.toml --out build/signoff/ackdet_antenna || status=1; \
+	signoff run signoff/ackdet.toml --out build/signoff/ackdet || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
+	exit $$status
 
 include signoff.mk

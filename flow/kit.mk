@@ -18,6 +18,9 @@ export SYNTH_HDL_FRONTEND = slang
 # the area script maps for delay on this kit, and the speed script leaves slower logic
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
+# scan flops replace all but the synchronizers' flops, and placement stitches them into chains
+export SCAN_EXCLUDED_MODULES = sync_bit reset_sync
+export POST_SYNTH_TCL = $(PROJECT_FLOW_DIR)/scan_swap.tcl
 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
@@ -26,16 +29,28 @@ export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/connect.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Repair keeps well inside the capacitance and slew limits, because the placement estimate read 63 fF on an SRAM
+# output that extraction put at 88 fF against its 64 fF limit.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/post_cts.tcl
+# SRAMs are clocked this far (ns) ahead of the registers around them
+export SRAM_CLOCK_LEAD = 0.8
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/post_global_route.tcl
 
 # fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

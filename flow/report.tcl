@@ -1,14 +1,27 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+set stage $::env(REPORT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {[string match {[456]_*} $stage]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics as the stage knows them
+if {[string match 6_* $stage]} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string match 5_* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # timing at the slow corner
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
 

@@ -9,6 +9,7 @@ import odb
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX_UM = 30.0
+WEST_ROWS_MAX_UM = 30.0
 KEEP_OUT_GAP_MIN_UM = 85.0
 PARTITION_TOP_LAYER = "Metal5"
 PARTITION_SUPPLY_LAYER = "TopMetal1"
@@ -144,23 +145,87 @@ def check_layers(verdict, name, block, settings, top_layer, supply_layer):
     verdict.item(name, passed, detail + f" (wanted {top_layer}, supply on {supply_layer})")
 
 
-def check_scan(verdict, name, block, chains):
+def passes_through(inst):
+    """A buffer or delay cell that repair may put into a chain or a clock: input A, output X."""
+    names = {iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"}
+    return names == {"A", "X"}
+
+
+def loads_beyond(net):
+    """The input pins that a net reaches, through buffers and delay cells."""
+    found, nets, seen = [], [net], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if passes_through(iterm.getInst()):
+                nets.append(iterm.getInst().findITerm("X").getNet())
+            else:
+                found.append(iterm)
+        found.extend(net.getBTerms())
+    return found
+
+
+def clock_port(iterm):
+    net = iterm.getNet()
+    for _ in range(100):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if not drivers or drivers[0].getInst().findITerm("A") is None:
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return None
+
+
+def check_scan(verdict, name, block, chains, settings):
     scan_cells = [inst for inst in block.getInsts() if SCAN_CELL.match(inst.getMaster().getName())]
     if not scan_cells:
         verdict.not_judged(name, "no scan yet")
         return
-    broken = []
+    planned = dict(entry.split(":") for entry in settings.get("SCAN_CHAINS", "").split())
+    problems, lengths, on_chain = [], [], set()
     for index in range(chains):
         scan_in = block.findBTerm(f"scan_in[{index}]")
-        loads = scan_in.getNet().getITerms() if scan_in and scan_in.getNet() else []
-        if not any(i.getMTerm().getName() == "SCD" or i.getInst().getMaster().getName() == PARTITION for i in loads):
-            broken.append(f"scan_in[{index}]")
         scan_out = block.findBTerm(f"scan_out[{index}]")
-        drivers = scan_out.getNet().getITerms() if scan_out and scan_out.getNet() else []
-        if not drivers or all(i.getInst().getMaster().getName().startswith("sg13g2_tie") for i in drivers):
-            broken.append(f"scan_out[{index}]")
-    verdict.item(name, not broken, f"{len(scan_cells)} scan cells, {chains} chains" if not broken
-                 else "unstitched: " + ", ".join(broken))
+        if scan_in is None or scan_out is None:
+            problems.append(f"chain {index} has no ports")
+            continue
+        if str(index) not in planned:
+            # a chain of a hardened block: its ports meet the block's pins
+            into = [pin for pin in loads_beyond(scan_in.getNet()) if isinstance(pin, odb.dbITerm)
+                    and pin.getInst().getMaster().getName() == PARTITION]
+            if not into:
+                problems.append(f"scan_in[{index}] reaches no partition")
+            continue
+        clocks, length, net = set(), 0, scan_in.getNet()
+        while True:
+            reached = loads_beyond(net)
+            if any(isinstance(pin, odb.dbBTerm) and pin.getName() == scan_out.getName() for pin in reached):
+                break
+            following = [pin for pin in reached if isinstance(pin, odb.dbITerm) and pin.getMTerm().getName() == "SCD"]
+            if len(following) != 1 or length > len(scan_cells):
+                problems.append(f"chain {index} breaks after {length} flops")
+                break
+            inst = following[0].getInst()
+            on_chain.add(inst.getName())
+            clocks.add(clock_port(inst.findITerm("CLK")))
+            length += 1
+            net = inst.findITerm("Q").getNet()
+        if clocks != {planned[str(index)]}:
+            problems.append(f"chain {index} on {'/'.join(sorted(str(c) for c in clocks))}, planned on {planned[str(index)]}")
+        lengths.append(f"{index}: {length}")
+    off_chain = [inst.getName() for inst in scan_cells if inst.getName() not in on_chain]
+    if off_chain:
+        problems.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
+    verdict.item(name, not problems, ("; ".join(problems) if problems else
+                                      f"{len(scan_cells)} scan flops, chain lengths {', '.join(lengths)}"))
 
 
 def check_partition(verdict, block, settings):
@@ -199,7 +264,7 @@ def check_partition(verdict, block, settings):
 
     check_sides(verdict, "partition pin sides", block, PARTITION_SIDES)
     check_layers(verdict, "partition routing layers", block, settings, PARTITION_TOP_LAYER, PARTITION_SUPPLY_LAYER)
-    check_scan(verdict, "partition scan chains", block, 4)
+    check_scan(verdict, "partition scan chains", block, 4, settings)
 
 
 def check_top(verdict, block, settings):
@@ -243,9 +308,10 @@ def check_top(verdict, block, settings):
     partitions = instances_of(block, PARTITION)
     boxes = [inst.getBBox() for inst in partitions]
     column = (len(partitions) == 4 and all(inst.getOrient() == "R0" for inst in partitions)
-              and len({box.xMin() for box in boxes}) == 1 and boxes[0].xMin() == core.xMin()
+              and len({box.xMin() for box in boxes}) == 1
+              and 0 <= boxes[0].xMin() - core.xMin() <= WEST_ROWS_MAX_UM * dbu
               and all(upper.yMin() > lower.yMax() for upper, lower in zip(boxes, boxes[1:])))
-    verdict.item("partitions R0 in a column on the west edge, u_antenna0 north", column,
+    verdict.item("partitions R0 in a column beside the west rows, u_antenna0 north", column,
                  ", ".join(f"{inst.getName()} {inst.getOrient()} at ({microns(block, inst.getBBox().xMin()):.2f},"
                            f" {microns(block, inst.getBBox().yMin()):.2f})" for inst in partitions) or "none found")
 
@@ -269,7 +335,7 @@ def check_top(verdict, block, settings):
             and any(box.yMax() > keep_out[1] for bpin in bterm.getBPins() for box in bpin.getBoxes())]
     verdict.item("decision pins below the keep-out", not high, ", ".join(high[:8]) or "all below")
     check_layers(verdict, "top routing layers", block, settings, TOP_TOP_LAYER, TOP_SUPPLY_LAYER)
-    check_scan(verdict, "top scan chains", block, 20)
+    check_scan(verdict, "top scan chains", block, 20, settings)
 
 
 def main():

@@ -16,6 +16,7 @@ export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/ackdet_antenna_typ.lib
 export SDC_FILE = $(PROJECT_FLOW_DIR)/ackdet/func.sdc
 export PROJECT_SDC = $(SDC_FILE)
 export PLATFORM_TCL = $(PROJECT_FLOW_DIR)/session.tcl
+export SCAN_CHAINS = 16:core_clk 17:core_clk 18:core_clk 19:core_clk
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/ackdet/size.tcl
@@ -24,3 +25,15 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/ackdet/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/ackdet/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+# The top's logic fills one column beside the partitions, and at the partition's density its middle overflowed
+# global routing on the vertical layers, so it is spread further.
+export PLACE_DENSITY = 0.50
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/global_route.tcl
+
+# final
+# The partition's GDS already holds its own SRAMs and cells, so only the top's SRAMs are merged beside it.
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_VIEWS)/6_final.gds

@@ -9,6 +9,7 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set channel 20.0
+set west_rows [expr {42 * 0.48}]
 
 proc instances_of {block master_name} {
     set found {}
@@ -26,19 +27,20 @@ proc macro_size {master_name} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# partitions in a column on the west edge, u_antenna0 at the north
+# partitions in a column beside the west rows, u_antenna0 at the north
 lassign [macro_size ackdet_antenna] partition_width partition_height
 set partitions [instances_of $block ackdet_antenna]
+set partition_left [expr {$core_left + $west_rows}]
 set y [expr {$core_top - $partition_height}]
 foreach name $partitions {
-    place_macro -macro_name $name -location [list $core_left $y] -orientation R0
+    place_macro -macro_name $name -location [list $partition_left $y] -orientation R0
     set y [expr {$y - $partition_height - $channel}]
 }
 
-# the channels between partitions carry wires, and only the repeaters that the west pins need
+# the channels between partitions carry wires, and the rows west of the partitions hold their west pins' buffers
 foreach name [lrange $partitions 0 end-1] {
     set bottom [expr {[[[$block findInst $name] getBBox] yMin] / double($dbu)}]
-    create_blockage -region [list $core_left [expr {$bottom - $channel}] [expr {$core_left + $partition_width}] $bottom] -soft
+    create_blockage -region [list $partition_left [expr {$bottom - $channel}] [expr {$partition_left + $partition_width}] $bottom] -soft
 }
 
 # user-state SRAMs along the south edge, mirrored so that their pins face north

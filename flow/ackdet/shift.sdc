@@ -21,14 +21,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set radio [at_mean_arrival radio_clk]
 
-# samples
-set sample_inputs [get_ports {sample*_data[*] sample*_strobe}]
-set_input_delay {*}$radio -max 10.0 $sample_inputs
-set_input_delay {*}$radio -min 0 $sample_inputs
+# samples and the partitions' chain 0 (scan_in[4k] and scan_out[4k])
+set radio_inputs [get_ports {sample*_data[*] sample*_strobe scan_in[0] scan_in[4] scan_in[8] scan_in[12]}]
+set radio_outputs [get_ports {scan_out[0] scan_out[4] scan_out[8] scan_out[12]}]
+set_input_delay {*}$radio -max 10.0 $radio_inputs
+set_input_delay {*}$radio -min 0 $radio_inputs
+set_output_delay {*}$radio -max 10.0 $radio_outputs
+set_output_delay {*}$radio -min 0 $radio_outputs
 
-# configuration, decisions and scan
-set core_inputs [get_ports {cfg_data[*] cfg_valid dec_ready scan_in[*]}]
-set core_outputs [get_ports {cfg_ready dec_data[*] dec_valid scan_out[*]}]
+# configuration, decisions and the other chains
+set core_inputs [get_ports {cfg_data[*] cfg_valid dec_ready scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set core_outputs [get_ports {cfg_ready dec_data[*] dec_valid scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs

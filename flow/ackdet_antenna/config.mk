@@ -8,6 +8,7 @@ include $(PROJECT_FLOW_DIR)/kit.mk
 export SDC_FILE = $(PROJECT_FLOW_DIR)/ackdet_antenna/func.sdc
 export PROJECT_SDC = $(SDC_FILE)
 export PLATFORM_TCL = $(PROJECT_FLOW_DIR)/session.tcl
+export SCAN_CHAINS = 0:radio_clk 1:core_clk 2:core_clk 3:core_clk
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/size.tcl

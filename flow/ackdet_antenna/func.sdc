@@ -9,6 +9,11 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::scan_enable_free]} {
     # functional mode holds the chains off
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en switches between shift and capture under the 40 ns test clock, so only its wires to the flops are bounded
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] 40.0
+    # scan_en is static while either clock captures, so it has no hold relation
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -46,12 +51,16 @@ set_output_delay {*}$core -min 0 $link_outputs
 set_input_delay {*}$core -max $core_reset_input_ns [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
-# test
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# test, with scan chain 0 on radio_clk and chains 1 to 3 on core_clk
+set test_inputs [get_ports {scan_en test_mode scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max $link_input_ns $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $link_output_ns [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $link_output_ns [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$radio -max $link_input_ns [get_ports {scan_in[0]}]
+set_input_delay {*}$radio -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$radio -max $link_output_ns [get_ports {scan_out[0]}]
+set_output_delay {*}$radio -min 0 [get_ports {scan_out[0]}]
 
 # crossings
 # radio to core passes only through synchronizers, so the data delay alone is bounded
@@ -64,5 +73,3 @@ set_false_path -hold -from [get_clocks radio_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks radio_clk]
 # radio_rst_n also enters a core reset synchronizer, which must see it within a core cycle of its budget
 set_max_delay -ignore_clock_latency -from [get_ports radio_rst_n] -to [get_clocks core_clk] [expr {$radio_reset_input_ns + $crossing_max_ns}]
-# core_rst_n also enters a radio reset synchronizer, which must see it within a core cycle of its budget
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks radio_clk] [expr {$core_reset_input_ns + $crossing_max_ns}]

@@ -23,14 +23,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set radio [at_mean_arrival radio_clk]
 
-# samples
-set sample_inputs [get_ports {sample_data[*] sample_strobe}]
-set_input_delay {*}$radio -max $shift_input_ns $sample_inputs
-set_input_delay {*}$radio -min 0 $sample_inputs
+# samples and scan chain 0
+set radio_inputs [get_ports {sample_data[*] sample_strobe scan_in[0]}]
+set_input_delay {*}$radio -max $shift_input_ns $radio_inputs
+set_input_delay {*}$radio -min 0 $radio_inputs
+set_output_delay {*}$radio -max $shift_output_ns [get_ports {scan_out[0]}]
+set_output_delay {*}$radio -min 0 [get_ports {scan_out[0]}]
 
-# links and scan
-set core_inputs [get_ports {cfg_valid cfg_data[*] res_credit scan_in[*]}]
-set core_outputs [get_ports {cfg_credit res_valid res_data[*] scan_out[*]}]
+# links and scan chains 1 to 3
+set core_inputs [get_ports {cfg_valid cfg_data[*] res_credit scan_in[1] scan_in[2] scan_in[3]}]
+set core_outputs [get_ports {cfg_credit res_valid res_data[*] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max $shift_input_ns $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $shift_output_ns $core_outputs
