@@ -25,7 +25,7 @@ step() {
 step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna -j 12
 step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 12
 step four-state tests/four_state/run.sh
-step four-state-bad tests/four_state/run.sh --bad
+step four-state-bad bash -c '! tests/four_state/run.sh --bad'
 step flow make ci-flow NUM_CORES=8
 step early-antenna make ci-early-antenna
 step early-top make ci-early-top
