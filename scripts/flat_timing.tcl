@@ -124,6 +124,7 @@ if {[dict size $diodes]} {
 # constraints of the top, with the tree built
 set ::clock_tree_built 1
 read_or_fail read_sdc flow/ackdet/$mode.sdc
+read_or_fail read_sdc flow/ackdet/flat.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

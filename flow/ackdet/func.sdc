@@ -75,11 +75,7 @@ set_false_path -hold -from [get_ports radio_rst_n]
 
 
 # crossings
-# the partitions resynchronize each distributed reset into their other domain, so only the wire to their pins is bounded
+# the synchronized radio reset enters a core reset synchronizer, so only its wire is bounded
 set_max_delay -ignore_clock_latency -from [get_clocks radio_clk] -to [get_clocks core_clk] 8.695
-# the partitions resynchronize each distributed reset into their other domain, so only the wire to their pins is bounded
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks radio_clk] 8.695
 # the clocks are asynchronous, so no hold relation exists from radio to core
 set_false_path -hold -from [get_clocks radio_clk] -to [get_clocks core_clk]
-# the clocks are asynchronous, so no hold relation exists from core to radio
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks radio_clk]
