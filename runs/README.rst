@@ -63,3 +63,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck)
      - 24,164
      - 1,368,954 (die)
+   * - route-2
+     - bb58396
+     - ``ackdet_antenna``
+     - GDS and views
+     - +0.92
+     - 0.00
+     - +0.02
+     - 0
+     - 0
+     - 24,068
+     - 1,368,954 (die)
+   * - signoff-antenna-2
+     - 3822260
+     - ``ackdet_antenna``
+     - whole signoff run
+     - +0.835 (signoff)
+     - 0.00
+     - +0.032 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 24,068
+     - 1,368,954 (die)
