@@ -2,7 +2,8 @@ signoff-antenna-2: second whole sign-off run of the partition
 =============================================================
 
 ``signoff run signoff/ackdet_antenna.toml`` at commit 3822260 on the partition of route-2, which the flow had
-rebuilt with the scan netlist, the SRAM clock lead and the read-data registers at the SRAM pins. Every check of the
+rebuilt with the scan netlist, the SRAM clock lead of 0.8 ns, and repair margins of 40% on capacitance and 20% on
+slew, so that repair buffers the SRAM output and input nets. Every check of the
 partition passed except ``record``, which needs a first row in ``runs/signoff.csv``. The two items that showed as
 failed were the rows of ``signoff/pending`` for electrical and exceptions, which no longer covered a failure and
 were removed.
@@ -21,7 +22,7 @@ were removed.
      - +0.032 ns
    * - electrical (slew, capacitance, fanout)
      - 19 SRAM pins over their limits
-     - clean
+     - clean (repair margins)
    * - crossings
      - 631 unlisted
      - every crossing listed and of its scheme
