@@ -47,6 +47,41 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_sync.stages"]
+reason = "the core reset pin enters its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["radio_rst_n"]
+to = ["u_reset_control.u_radio_sync.stages"]
+reason = "the radio reset pin enters its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_control.u_radio_sync.stages[1]"]
+to = ["u_reset_control.u_radio_in_core_sync.stages"]
+reason = "the synchronized radio reset also resets the core domain, through a second reset synchronizer in core_clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_reset_control.u_radio_sync.stages[1]"]
+to = ["u_antenna*.radio_rst_n"]
+reason = "each partition takes the synchronized radio reset into core_clk through its own reset synchronizer, a crossing listed and checked at the partition's level"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["dec_data[1]", "dec_data[2]", "dec_data[3]", "dec_data[4]", "dec_data[5]", "dec_data[6]", "dec_data[7]", "dec_data[8]"]
+reason = "bits 8:1 of every decision word are zero by the word's format"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
