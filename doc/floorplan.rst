@@ -23,11 +23,12 @@ height is set by the utilization of 52%, counted as standard cells and macros ov
      - 2 x 784.48 + 3 x 20 um channels, on the 0.48 um site grid
      - 1,629.12 um
    * - core height
-     - (336,463 + 1.05 x synthesized cell area) / 0.52 / width, rounded up to whole 3.78 um rows
-     - 774.90 um with 304,456 um2 of cells
+     - (336,463 + 1.05 x synthesized cell area of the scan netlist) / 0.52 / width, rounded up to whole 3.78 um
+       rows
+     - 827.82 um with 346,031 um2 of cells
    * - die
      - core plus 4.8 um at each side and one row at top and bottom
-     - 1,638.72 x 782.46 um
+     - 1,638.72 x 835.38 um
 
 The factor 1.05 allows for the buffers that placement and repair add, so the placed utilization lands on the
 target. The lane buffers sit on the north edge in R0, so their pins, which are all on the macro's lower edge, face
@@ -49,17 +50,19 @@ Top
      - Derivation
      - Value
    * - core height
-     - four partitions of 782.46 um, three 20 um channels, and the south strip of user-state memories
-     - 3,307.50 um
-   * - core width
-     - partition width, the gap beside ``u_antenna0`` and the keep-out
-     - 2,159.04 um
+     - the user-state memories (64.36 um), a 140 um channel above them for their data wiring, four partitions
+       of 835.38 um and three 20 um channels, in whole rows
+     - 3,606.12 um
+   * - die width
+     - 10 um of margin and 20 um of rows west of the partitions for the sample pins' buffers, the partition and
+       the 90 um gap, taken as four fifths of the width
+     - 2,198.88 um
    * - keep-out
      - a fifth of the die width by a quarter of its height, at the north-east corner
-     - 434.78 x 828.76 um
+     - 439.78 x 903.42 um
    * - gap beside ``u_antenna0``
      - between the partition's east edge and the keep-out
-     - 90.34 um
+     - 90.14 um
 
 The partitions stand in R0 from ``u_antenna0`` at the north to ``u_antenna3`` at the south, so each sample port
 enters its partition straight from the west edge. The keep-out carries a placement blockage and a routing
@@ -127,15 +130,15 @@ Test
 ----
 
 Scan flops replace every flop but the synchronizer stages, which stay off the chains. Each chain holds one clock
-domain. A partition has four chains: chain 0 holds its radio domain and chains 1 to 3 its core domain, of about
-2,900 flops in all with ``LANES`` at 2. At 25 MHz a chain of 1,000 flops shifts in 40 us. The top has four chains of
-its own (16 to 19), and the partitions' chains reach the top's scan ports directly.
+domain. A partition has four chains: chain 0 holds its 424 radio-domain flops and chains 1 to 3 its 2,495 core-domain
+flops (831, 832 and 832). The top's own 6,071 flops form chains 16 to 19 (1,517 or 1,518 each), and the partitions'
+chains reach the top's scan ports directly. The longest chain shifts in 1,518 x 40 ns = 61 us at 25 MHz.
 
 Sizing
 ------
 
 ``LANES`` is 2. The first synthesis and placement with two lanes gave 22,842 cells as placed per partition and
-36,284 in the top, 127,652 across all levels. Three lanes add one lane of about 5,500 cells and one lane buffer per
+36,284 in the top, 127,652 across all levels (run place-1). Three lanes add one lane of about 5,500 cells and one lane buffer per
 partition, so two lanes, the smaller accepted value, come nearest the planned 76,000. The count is above the plan
 because the decision queue of 128 words and the setpoint copies are held in flops, and because every flop in
 this kit carries a reset pin.

@@ -85,3 +85,36 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck)
      - 24,068
      - 1,368,954 (die)
+   * - place-2
+     - 3822260
+     - ``ackdet``
+     - detailed placement
+     - +0.20
+     - 0.00
+     - -0.57 (before the tree)
+     -
+     -
+     - 35,669
+     - 7,946,000 (die)
+   * - route-top-1
+     - 3822260
+     - ``ackdet``
+     - GDS
+     - -0.29
+     - -1.05
+     - -0.74
+     - 0
+     - 0
+     - 38,117
+     - 7,946,000 (die)
+   * - signoff-top-1
+     - 3822260
+     - ``ackdet``
+     - whole signoff run
+     - -0.753 (signoff)
+     - -4.61
+     - -0.658 (signoff)
+     - 0
+     - see record
+     - 38,117
+     - 7,946,000 (die)

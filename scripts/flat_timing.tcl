@@ -104,7 +104,7 @@ set missing {}
 set diodes {}
 foreach line [split [read $file] \n] {
     if {[regexp {line \d+, (?:instance|net|pin) (\S+) not found} $line -> name]} {
-        if {[regexp {^(?:\S+/)?(ANTENNA_\d+)(?::\S+)?$} $name -> diode]} {
+        if {[regexp {^(?:\S+/)?(ANTENNA_\d+|antenna_u_antenna\d+_\d+)(?::\S+)?$} $name -> diode]} {
             dict set diodes $diode 1
         } else {
             lappend missing $name
@@ -118,7 +118,7 @@ if {[llength $missing]} {
     fail "[llength $missing] names in the parasitics match nothing in the netlists: [join [lrange $missing 0 9] {, }]"
 }
 if {[dict size $diodes]} {
-    puts "flat $mode $corner: note: [dict size $diodes] antenna diodes of the partition are in its SPEF but not in its netlist, so their pin capacitance is left out"
+    puts "flat $mode $corner: note: [dict size $diodes] antenna diodes are in the parasitics but not in the netlists, so their pin capacitance is left out"
 }
 
 # constraints of the top, with the tree built

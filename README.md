@@ -7,27 +7,34 @@ finger lanes. The top (`ackdet`) decodes configuration packets from the searcher
 across antennas in two user-state memories, ends each ACK early when its sum crosses a threshold, and makes one
 power-control decision per user every 1.25 ms.
 
-![top level after placement](runs/ackdet_place.png)
+![the routed top level](runs/ackdet_route.png)
 
-**Status: not signed off.** The design is laid out at full size through placement at both levels. Routing, the
-hardened views from the routed partition and the full sign-off runs are the next work, and every open item is in
-`signoff/pending`.
+**Status: not signed off.** Both levels are laid out at full size to GDS. The partition passes every check of its
+whole sign-off run (signoff-antenna-2, with its figures recorded in `runs/signoff.csv`). The top is routed but
+misses setup and hold, one electrical limit and its 1% share of static drop (signoff-top-1). Every open item is in
+`signoff/pending`, and `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | partition placed WNS +0.18 ns, top placed WNS -0.88 ns | place-2, place-1 |
+| core clock, slow corner, partition | 8.695 ns (115 MHz) | setup +0.835 ns, hold +0.032 ns, both modes, every corner | signoff-antenna-2 |
+| core clock, slow corner, top | 8.695 ns (115 MHz) | setup -0.753 ns, hold -0.658 ns (open) | signoff-top-1 |
+| placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
-| partition utilization | 52% | 52.1% | place-2 |
-| cells as placed | about 76,000 | 127,652 with `LANES` = 2 | place-1 |
-| SRAMs | 14 | 14 | place-1 |
-| channels between partitions | at most 30 um | 20 um | place-1 |
-| gap beside `u_antenna0` | about 90 um | 90.34 um | place-1 |
-| static IR drop | 3% per rail (2% partition, 1% top) | not measured yet | |
+| partition utilization | 52% | 52.0% as placed | place-2 |
+| cells as placed | about 76,000 | 4 x 24,068 + 38,117 = 134,389 with `LANES` = 2 | route-2, route-top-1 |
+| SRAMs | 14 | 14 | route-top-1 |
+| channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
+| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.05%, top 1.01% on VSS (open) | signoff-antenna-2, signoff-top-1 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 27 and 17 | signoff-antenna-2, bench helper runs |
+| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-2 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
+`signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
+as signed off.
 
 ## Layout of the repository
 
@@ -53,7 +60,7 @@ packages it needs and checks that the rest is present.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
-| `make place-top` | synthesis and placement of the partition, its views, then synthesis and placement of the top |
+| `make top` | the partition to GDS and views, then the top to GDS |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts |
 
 `build/` holds every result. Make it a link to a folder outside the checkout (for example under `/var/cache`)
