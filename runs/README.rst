@@ -118,3 +118,14 @@ decap and antenna cells. A record of each run that decided something is beside t
      - see record
      - 38,117
      - 7,946,000 (die)
+   * - signoff-antenna-3
+     - 9fd1a29
+     - ``ackdet_antenna``
+     - SIGNOFF PASS
+     - +0.835 (signoff)
+     - 0.00
+     - +0.032 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 24,068
+     - 1,368,954 (die)

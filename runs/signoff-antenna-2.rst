@@ -37,3 +37,9 @@ The mutants that survive are lost resets of flops that are zero whenever they ar
 scaled noise sum, which no batch of 128 chips can reach (shown by solving the code states over GF(2)), and two
 places where a later scheduler pass gives the same port behaviour. The run took 22 minutes on four cores, most of
 it in DRC, gate simulation and mutants.
+
+A third whole run at commit 9fd1a29 (signoff-antenna-3), with the figures recorded and the stale pending rows
+removed, ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ackdet_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

@@ -9,8 +9,8 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: not signed off.** Both levels are laid out at full size to GDS. The partition passes every check of its
-whole sign-off run (signoff-antenna-2, with its figures recorded in `runs/signoff.csv`). The top is routed but
+**Status: not signed off.** Both levels are laid out at full size to GDS. The partition is signed off: its whole
+run ends in SIGNOFF PASS with 29 checks passed (signoff-antenna-3, figures in `runs/signoff.csv`). The top is routed but
 misses setup and hold, one electrical limit and its 1% share of static drop (signoff-top-1). Every open item is in
 `signoff/pending`, and `runs/` has the records.
 
@@ -18,8 +18,8 @@ misses setup and hold, one electrical limit and its 1% share of static drop (sig
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, partition | 8.695 ns (115 MHz) | setup +0.835 ns, hold +0.032 ns, both modes, every corner | signoff-antenna-2 |
-| core clock, slow corner, top | 8.695 ns (115 MHz) | setup -0.753 ns, hold -0.658 ns (open) | signoff-top-1 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +0.835 ns, hold +0.032 ns, both modes, every corner | signoff-antenna-3 |
+| core clock, top | 8.695 ns (115 MHz) | setup -0.753 ns, hold -0.658 ns (open) | signoff-top-1 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
