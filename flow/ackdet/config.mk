@@ -30,9 +30,15 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The top's logic fills one column beside the partitions, and at the partition's density its middle overflowed
 # global routing on the vertical layers, so it is spread further.
 export PLACE_DENSITY = 0.50
+export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_resize.tcl
+
+# clock tree
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_cts.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/global_route.tcl
+# the overflow beside the decision pins was still falling after the stock 30 rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # final
 # The partition's GDS already holds its own SRAMs and cells, so only the top's SRAMs are merged beside it.
