@@ -6,29 +6,46 @@ ci:
 
 # early sign-off of the partition on the database that ci-flow placed
 ci-early-antenna:
-	signoff run signoff/ackdet_antenna.toml --early $(ANTENNA_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_antenna_early -j 4
+	signoff run signoff/ackdet_antenna.toml --early $(ANTENNA_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_antenna_early -j 4 -D variant=$(FLOW_VARIANT)
 
 # early sign-off of the top on its synthesized netlist, with the partition views taken from ci-flow's database
 ci-early-top:
 	$(MAKE) --no-print-directory $(ANTENNA_VIEWS) VIEW_SOURCE=3_3_place_gp
 	$(TOP) synth
-	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4
+	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4 -D variant=$(FLOW_VARIANT)
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
-SIGNOFF_SCRIPTS = flat-timing budget-table scan-shift check-targets check-floorplan four-state
-.PHONY: flat-timing budget-table scan-shift check-targets four-state handoff
+SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state
+.PHONY: flat-timing flat-timing-bad budget-table scan-shift check-targets four-state handoff
 
+# flat timing reads the netlists and parasitics that the two sign-off runs exported from the final layouts
 FLAT = build/own_checks/flat
+SIGNOFF_TOP = build/signoff/ackdet
+SIGNOFF_PARTITION = build/signoff/ackdet_antenna
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_fast = fast_1p32V_m40C
+flat_run = FLAT_OUT=$(if $(4),$(4),$(FLAT)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v FLAT_PARTITION_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v \
+	FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(CORNER_NAME_$(2)).spef \
+	FLAT_PARTITION_SPEF=$(if $(3),$(3),$(SIGNOFF_PARTITION)/parasitics/$(CORNER_NAME_$(2)).spef) \
+	sta -no_splash -exit scripts/flat_timing.tcl
+
 flat-timing:
 	mkdir -p $(FLAT)
-	for corner in slow fast; do \
-		FLAT_ODB=$(TOP_RESULTS)/6_final.odb FLAT_CORNER=$$corner FLAT_SPEF=$(FLAT)/ackdet_$$corner.spef \
-			openroad -no_splash -exit scripts/flat_extract.tcl || exit 1; \
-	done
-	for mode in func shift; do for corner in slow fast; do \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(FLAT)/ackdet_$$corner.spef \
-			sta -no_splash -exit scripts/flat_timing.tcl || exit 1; \
-	done; done
+	status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+		$(call flat_run,$(mode),$(corner)) > $(FLAT)/$(mode)_$(corner).log 2>&1 || status=1; \
+		tail -n 6 $(FLAT)/$(mode)_$(corner).log;)) \
+	exit $$status
+
+# one net of the partition's parasitics left out must fail
+flat-timing-bad:
+	mkdir -p $(FLAT)/bad
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+		$(SIGNOFF_PARTITION)/parasitics/$(CORNER_NAME_slow).spef > $(FLAT)/bad/partition_missing_net.spef
+	! $(call flat_run,func,slow,$(FLAT)/bad/partition_missing_net.spef,$(FLAT)/bad) > $(FLAT)/bad/log 2>&1
+	grep -q '^FAIL flat timing: .* loaded drivers have no parasitics' $(FLAT)/bad/log
+	@echo "flat_timing.tcl rejects a partition SPEF with one net left out"
 
 budget-table:
 	python3 scripts/budget_table.py

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # CI steps, each logged under build/ci; a failed step fails the run after the others have run
+# The flow steps build the variant ci, so that a working copy keeps its own results.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -26,9 +27,9 @@ step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,
 step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 12
 step four-state tests/four_state/run.sh
 step four-state-bad bash -c '! tests/four_state/run.sh --bad'
-step flow make ci-flow NUM_CORES=8
-step early-antenna make ci-early-antenna
-step early-top make ci-early-top
+step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci
+step early-antenna make ci-early-antenna FLOW_VARIANT=ci
+step early-top make ci-early-top FLOW_VARIANT=ci
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -157,8 +157,10 @@ namespace eval flat_spef {
             set out_caps {}
             set out_resistors $resistors
             set segment 0
+            set top_pins [lmap conn $conns {lindex $conn 1}]
+            set mine [list [namespace current]::partition_node $net "" $top_pins]
             foreach cap $caps {
-                lappend out_caps [list [own_node [lrange $cap 0 end-1] [list [namespace current]::inner_node $net]] [lindex $cap end]]
+                lappend out_caps [list [own_node [lrange $cap 0 end-1] $mine] [lindex $cap end]]
             }
             foreach conn $conns {
                 if {[lindex $conn 0] ne "*I" || ![regexp $pattern [lindex $conn 1]]} {

@@ -2,10 +2,14 @@ include = "signoff/ackdet.limits.toml"
 design = "designs/ackdet.json"
 patience = 4
 
+# the flow variant whose results are judged; the top's layout is the one after its ECO
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ackdet/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ackdet/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ackdet/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/ackdet/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ackdet/$variant-eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ackdet/$variant-eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +30,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "ackdet_antenna"
-lef = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/ackdet_antenna.lef"
-gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/ackdet_antenna_slow.lib", typical = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/ackdet_antenna_typ.lib", fast = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/ackdet_antenna_fast.lib" }
+lef = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna.lef"
+gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna_slow.lib", typical = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna_typ.lib", fast = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna_fast.lib" }
 
 # the scan ports in functional mode, held to the configuration port's budget
 [[timing.port]]

@@ -1,10 +1,14 @@
 include = "signoff/ackdet_antenna.limits.toml"
 design = "designs/ackdet_antenna.json"
 
+# the flow variant whose results are judged; the top's layout is the one after its ECO
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

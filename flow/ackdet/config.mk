@@ -6,7 +6,8 @@ SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG1
 include $(PROJECT_FLOW_DIR)/kit.mk
 
 # the partition as a hardened block, from its own views, in place of its RTL
-PARTITION_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/ackdet_antenna/$(FLOW_VARIANT)
+PARTITION_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/ackdet_antenna/$(PARTITION_VARIANT)
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/ackdet_antenna.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/ackdet_antenna_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/ackdet_antenna_fast.lib
@@ -34,6 +35,11 @@ export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_resize.tcl
 
 # clock tree
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_cts.tcl
+# The SRAMs' branches run 1.5 mm from the clock port, and routing made them 0.4 ns later than their estimate,
+# so they lead by more here. Repair also keeps a setup margin, because extraction read the top's longest paths
+# about 0.45 ns slower than the global-route estimate.
+export SRAM_CLOCK_LEAD = 1.2
+export SETUP_SLACK_MARGIN = 0.3
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/global_route.tcl
@@ -43,3 +49,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # final
 # The partition's GDS already holds its own SRAMs and cells, so only the top's SRAMs are merged beside it.
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_VIEWS)/6_final.gds
+
+# eco
+# Repair on the routed top reads extracted wires, but the nets that it adds are timed without wires until they
+# are routed, so hold keeps a margin.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
+# a register on a port path further than this (ns, late arrival at the slow corner) from the mean gets its own branch
+export ECO_PORT_SKEW = 0.45
