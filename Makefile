@@ -231,11 +231,28 @@ ci-flow: $(ANTENNA_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan-antenna check-floorplan-bad ANTENNA_CHECKED=$(ANTENNA_RESULTS)/3_3_place_gp.odb
 
 # sign-off of both levels built from the sources, then the project's own scripts, each run whatever the others gave
+# A level counts as signed off only when its run ends in SIGNOFF PASS. With make -j2 the partition's run overlaps
+# the top's flow.
 SIGNOFF_SCRIPTS ?=
-signoff: antenna top
+SIGNOFF_CORES ?= 6
+.PHONY: signoff-antenna signoff-top
+
+signoff-antenna: antenna
+	mkdir -p build/signoff
+	signoff run signoff/ackdet_antenna.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
+		--out build/signoff/ackdet_antenna > build/signoff/ackdet_antenna.log 2>&1 || true
+	tail -n 3 build/signoff/ackdet_antenna.log
+
+signoff-top: top signoff-antenna
+	signoff run signoff/ackdet.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
+		--out build/signoff/ackdet > build/signoff/ackdet.log 2>&1 || true
+	tail -n 3 build/signoff/ackdet.log
+
+signoff: signoff-antenna signoff-top
 	status=0; \
-	signoff run signoff/ackdet_antenna.toml -D variant=$(FLOW_VARIANT) --out build/signoff/ackdet_antenna || status=1; \
-	signoff run signoff/ackdet.toml -D variant=$(FLOW_VARIANT) --out build/signoff/ackdet || status=1; \
+	for level in ackdet_antenna ackdet; do \
+		grep -q '^SIGNOFF PASS' build/signoff/$$level.log || { echo "$$level is not signed off"; status=1; }; \
+	done; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
 	exit $$status
 

@@ -19,8 +19,8 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed_fast.spef
 # port registers near the mean clock arrival
 # A register on a port path must see its clock within 0.5 ns of the mean arrival. The tree clocks the registers
 # beside the user-state SRAMs up to 0.8 ns late, so such a register gets a branch of its own, a buffer beside it
-# fed from the nearest tree net that is early enough. Times are late arrivals at the slow corner, and the derate
-# of 1.05 turns them into the midway arrivals that the mean is taken over.
+# fed from the nearest tree net that is early enough, which near the SRAMs is the SRAM's own early branch. Times
+# are late arrivals at the slow corner, and the derate of 1.05 turns them into the midway arrivals of the mean.
 proc through_buffers {iterm upstream depth} {
     set found {}
     set net [$iterm getNet]
@@ -122,8 +122,7 @@ dict for {root registers} $port_registers {
     set taps {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
-        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] >= 8 || [clock_root $net] ne $root
-            || [string match *_clock_delay_* [[$driver getInst] getName]]} {
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] >= 8 || [clock_root $net] ne $root} {
             continue
         }
         set time [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]

@@ -53,7 +53,11 @@ foreach name [instances_of $block RM_IHPSG13_1P_64x64_c2_bm_bist] {
 }
 
 # PLL keep-out in the north-east corner, closed to cells and to every routing layer
-set keep_out [list [expr {0.8 * $die_width}] [expr {0.75 * $die_height}] $die_width $die_height]
+# Its corner is snapped down to the manufacturing grid, because the grid straps end at its edge, and one 4 nm off
+# the grid put every TopMetal2 strap end there off it too.
+set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+set keep_out [list [expr {floor(0.8 * $die_width / $grid) * $grid}] [expr {floor(0.75 * $die_height / $grid) * $grid}] \
+    $die_width $die_height]
 create_blockage -region $keep_out
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
