@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
-NUM_CORES ?= 8
+# the flow's results repeat exactly only at one thread count, so it is fixed
+override NUM_CORES := 8
 FLOW_VARIANT ?= base
 
 export PROJECT_FLOW_DIR := $(CURDIR)/flow
