@@ -41,15 +41,13 @@ FLOORPLAN_SETTINGS = PRE_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL 
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER REMOVE_ABC_BUFFERS
 PLACE_SETTINGS = PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL POST_DETAIL_PLACE_TCL CAP_MARGIN SLEW_MARGIN
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL PROJECT_SDC \
-	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SRAM_CLOCK_LEAD
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SRAM_CLOCK_LEAD PORT_SKEW_LIMIT
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR \
 	CAP_MARGIN SLEW_MARGIN
 ROUTE_SETTINGS = FILL_CELLS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
 FINAL_SETTINGS = GDS_FILES ADDITIONAL_GDS RCX_RULES
 VIEW_SETTINGS = VIEW_SCRIPT PROJECT_SDC SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES
-ECO_SETTINGS = ECO_SCRIPT PROJECT_SDC RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_SKEW CAP_MARGIN SLEW_MARGIN FILL_CELLS \
-	MAX_REPAIR_ANTENNAS_ITER_DRT
-STAGES = SYNTH FLOORPLAN PLACE CTS GRT ROUTE FINAL VIEW ECO
+STAGES = SYNTH FLOORPLAN PLACE CTS GRT ROUTE FINAL VIEW
 STAMP_SETTINGS = $(sort $(foreach stage,$(STAGES),$($(stage)_SETTINGS)))
 stamp_stages = $(foreach stage,$(STAGES),$(call lowercase,$(stage))=$(subst $(space),$(comma),$(strip $($(stage)_SETTINGS))))
 lowercase = $(shell echo $(1) | tr A-Z a-z)
@@ -58,15 +56,14 @@ comma := ,
 ANTENNA_STAMPS = $(WORK)/stamps/ackdet_antenna/$(FLOW_VARIANT)
 TOP_STAMPS = $(WORK)/stamps/ackdet/$(FLOW_VARIANT)
 VIEW_SCRIPT = $(PROJECT_FLOW_DIR)/abstract.tcl
-ECO_SCRIPT = $(PROJECT_FLOW_DIR)/eco.tcl
 
 stamps-antenna:
-	@$(ANTENNA) VIEW_SCRIPT=$(VIEW_SCRIPT) ECO_SCRIPT=$(ECO_SCRIPT) $(addprefix print-,$(STAMP_SETTINGS)) | \
+	@$(ANTENNA) VIEW_SCRIPT=$(VIEW_SCRIPT) $(addprefix print-,$(STAMP_SETTINGS)) | \
 		$(PYTHON) scripts/stage_stamp.py $(ANTENNA_STAMPS) $(stamp_stages)
 
 # the top's stamps read the partition's views and GDS, so those are built first
 stamps-top: | $(ANTENNA_VIEWS) $(ANTENNA_RESULTS)/6_final.gds
-	@$(TOP) VIEW_SCRIPT=$(VIEW_SCRIPT) ECO_SCRIPT=$(ECO_SCRIPT) $(addprefix print-,$(STAMP_SETTINGS)) | \
+	@$(TOP) VIEW_SCRIPT=$(VIEW_SCRIPT) $(addprefix print-,$(STAMP_SETTINGS)) | \
 		$(PYTHON) scripts/stage_stamp.py $(TOP_STAMPS) $(stamp_stages)
 
 $(ANTENNA_STAMPS)/%.stamp: stamps-antenna
@@ -119,52 +116,34 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.gds
-top: final-top eco-top
+top: final-top
 
-# timing repair on the routed top with extracted wires, as a variant of its own beside the routed one
-ECO_VARIANT = $(FLOW_VARIANT)-eco
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/ackdet/$(ECO_VARIANT)
-TOP_ECO = $(TOP) FLOW_VARIANT=$(ECO_VARIANT) PARTITION_VARIANT=$(FLOW_VARIANT)
-.PHONY: eco-top
-
-$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.stamp
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	$(TOP_ECO) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	$(TOP_ECO) do-6_final.sdc do-6_report
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(TOP_ECO) do-gds
-eco-top: $(ECO_RESULTS)/6_final.gds
-
-# hand-off views of the block after its ECO, and of the partition
+# hand-off views of the block and of the partition
 HANDOFF = build/handoff
-TOP_VIEWS = $(ECO_RESULTS)/ackdet.lef $(foreach corner,slow fast typ,$(ECO_RESULTS)/ackdet_$(corner).lib)
+TOP_VIEWS = $(TOP_RESULTS)/ackdet.lef $(foreach corner,slow fast typ,$(TOP_RESULTS)/ackdet_$(corner).lib)
 FLAT_REPORTS = $(wildcard build/own_checks/flat/*_*.paths.rpt build/own_checks/flat/*_*.tsv)
 .PHONY: handoff
 
-$(ECO_RESULTS)/ackdet.lef: $(ECO_RESULTS)/ackdet_slow.lib
-$(ECO_RESULTS)/ackdet_%.lib: $(ECO_RESULTS)/6_final.odb $(TOP_STAMPS)/view.stamp
-	$(TOP_ECO) run RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=abstract_$* VIEW_SOURCE=6_final VIEW_CORNER=$*
+$(TOP_RESULTS)/ackdet.lef: $(TOP_RESULTS)/ackdet_slow.lib
+$(TOP_RESULTS)/ackdet_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/view.stamp
+	$(TOP) run RUN_SCRIPT=$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=abstract_$* VIEW_SOURCE=6_final VIEW_CORNER=$*
 
-handoff: $(TOP_VIEWS) $(ECO_RESULTS)/6_final.gds $(ANTENNA_VIEWS) $(ANTENNA_RESULTS)/6_final.gds
+handoff: $(TOP_VIEWS) $(TOP_RESULTS)/6_final.gds $(ANTENNA_VIEWS) $(ANTENNA_RESULTS)/6_final.gds
 	@test -n "$(FLAT_REPORTS)" || { echo "handoff: no flat timing reports in build/own_checks/flat; run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ackdet $(HANDOFF)/ackdet_antenna $(HANDOFF)/flat_timing
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/ackdet/ackdet.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/ackdet/ackdet.v
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ackdet/ackdet.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ackdet/ackdet.v
 	cp $(TOP_VIEWS) $(HANDOFF)/ackdet/
 	cp $(ANTENNA_RESULTS)/6_final.gds $(HANDOFF)/ackdet_antenna/ackdet_antenna.gds
 	cp $(ANTENNA_RESULTS)/6_final.v $(HANDOFF)/ackdet_antenna/ackdet_antenna.v
 	cp $(ANTENNA_VIEWS) $(HANDOFF)/ackdet_antenna/
 	for corner in slow typ fast; do \
-		cp $(ECO_RESULTS)/6_final_$$corner.spef $(HANDOFF)/ackdet/ackdet_$$corner.spef && \
+		cp $(TOP_RESULTS)/6_final_$$corner.spef $(HANDOFF)/ackdet/ackdet_$$corner.spef && \
 		cp $(ANTENNA_RESULTS)/6_final_$$corner.spef $(HANDOFF)/ackdet_antenna/ackdet_antenna_$$corner.spef || exit 1; \
 	done
 	for mode in func shift; do \
-		$(TOP_ECO) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+		$(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
 			HANDOFF_MODE_SDC=$(PROJECT_FLOW_DIR)/ackdet/$$mode.sdc HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/ackdet/ackdet_$$mode.sdc && \
 		$(ANTENNA) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
 			HANDOFF_MODE_SDC=$(PROJECT_FLOW_DIR)/ackdet_antenna/$$mode.sdc \

@@ -3,7 +3,29 @@ Integration notes
 
 The block is delivered as one hardened macro, ``ackdet``, with its GDS, LEF abstract, Liberty views for the slow,
 typical and fast corners, the gate netlist, SPEF and the SDC of each mode. The four antenna partitions are merged
-into its GDS and netlist. ``make handoff`` writes these views under ``build/handoff``.
+into its GDS, and the netlist instantiates them as ``ackdet_antenna``, whose own views come with it.
+``make handoff`` writes these views under ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``ackdet/``
+     - ``ackdet.gds``, ``ackdet.lef``, ``ackdet.v``, ``ackdet_{slow,typ,fast}.lib``, ``ackdet_{slow,typ,fast}.spef``,
+       ``ackdet_func.sdc``, ``ackdet_shift.sdc``
+   * - ``ackdet_antenna/``
+     - the same set for the partition
+   * - ``flat_timing/``
+     - the flat timing paths and the worst slack at every partition pin, for each mode and corner
+   * - top level
+     - ``budget.rst``, the partition budget table
+
+The SDC files are written by the timer with the port budgets' reference registers resolved, so they need no other
+file. The views are written in one session for each corner, because a view written with several corners loaded
+carries the slow clock-to-output at the fast corner. The Liberty views are timing models of the block's ports for
+chip-level timing. The flat timing reports come from the last ``make signoff``, which must be run before ``make
+handoff``.
 
 Placement at the chip level
 ---------------------------

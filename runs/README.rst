@@ -129,3 +129,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck)
      - 24,068
      - 1,368,954 (die)
+   * - route-top-2
+     - 96551c5
+     - ``ackdet``
+     - GDS
+     - +0.36
+     - 0.00
+     - -0.24 (slow)
+     - 0
+     - 0
+     - 38,670
+     - 7,946,000 (die)
+   * - signoff-top-2
+     - 96551c5
+     - ``ackdet``
+     - layout and timing groups
+     - -0.253 (signoff)
+     - -1.06
+     - -0.159 (signoff, slow)
+     - 0
+     - not run
+     - 38,670
+     - 7,946,000 (die)

@@ -65,7 +65,7 @@ def main():
     parser = argparse.ArgumentParser()
     results = "build/flow/results/ihp-sg13g2"
     parser.add_argument("--partition-odb", default=f"{results}/ackdet_antenna/base/6_final.odb")
-    parser.add_argument("--top-odb", default=f"{results}/ackdet/base-eco/6_final.odb")
+    parser.add_argument("--top-odb", default=f"{results}/ackdet/base/6_final.odb")
     parser.add_argument("--partition-report", default="build/signoff/ackdet_antenna/report.json")
     parser.add_argument("--top-report", default="build/signoff/ackdet/report.json")
     args = parser.parse_args()

@@ -2,14 +2,14 @@ include = "signoff/ackdet.limits.toml"
 design = "designs/ackdet.json"
 patience = 4
 
-# the flow variant whose results are judged; the top's layout is the one after its ECO
+# the flow variant whose results are judged
 [vars]
 variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ackdet/$variant/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ackdet/$variant-eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ackdet/$variant-eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -31,6 +31,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The top's logic fills one column beside the partitions, and at the partition's density its middle overflowed
 # global routing on the vertical layers, so it is spread further.
 export PLACE_DENSITY = 0.50
+# Three long nets of the top missed the slow corner's slew limit by 4% once extracted, at a margin of 20%.
+export SLEW_MARGIN = 40
 export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_resize.tcl
 
 # clock tree
@@ -40,6 +42,11 @@ export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_cts.tcl
 # about 0.45 ns slower than the global-route estimate.
 export SRAM_CLOCK_LEAD = 1.2
 export SETUP_SLACK_MARGIN = 0.3
+# Hold at the SRAMs' inputs lost up to 0.2 ns from the global-route estimate to extraction, so repair keeps that
+# much in hand.
+export HOLD_SLACK_MARGIN = 0.2
+# a register on a port path later than this (ns, at the slow corner) after the mean arrival gets its own branch
+export PORT_SKEW_LIMIT = 0.45
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/global_route.tcl
@@ -50,10 +57,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # The partition's GDS already holds its own SRAMs and cells, so only the top's SRAMs are merged beside it.
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_VIEWS)/6_final.gds
 
-# eco
-# Repair on the routed top reads extracted wires, but the nets that it adds are timed without wires until they
-# are routed, so hold keeps a margin.
-export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.1
-# a register on a port path further than this (ns, late arrival at the slow corner) from the mean gets its own branch
-export ECO_PORT_SKEW = 0.45

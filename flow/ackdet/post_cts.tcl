@@ -2,3 +2,166 @@
 # estimate times up to 0.7 ns late, so they are buffered before the SRAMs and repair are tuned against them.
 repair_clock_nets -max_wire_length 300
 source $::env(PROJECT_FLOW_DIR)/post_cts.tcl
+set block [ord::get_db_block]
+
+# port registers near the mean clock arrival
+# A register on a port path must see its clock within 0.5 ns of the mean arrival. The tree clocks the registers
+# beside the user-state SRAMs up to 0.8 ns late, so such a register gets a branch of its own, a buffer beside it
+# fed from the nearest tree net that is early enough, which near the SRAMs is the SRAM's own early branch. Times
+# are late arrivals at the slow corner on the placement estimate, and the derate of 1.05 turns them into the
+# midway arrivals of the mean.
+proc through_buffers {iterm upstream depth} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 4} {
+        return {}
+    }
+    foreach other [$net getITerms] {
+        if {$other eq $iterm || ($upstream ? ![$other isOutputSignal] : ![$other isInputSignal])} {
+            continue
+        }
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+            continue
+        }
+        set signals [lmap pin [$inst getITerms] {expr {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" ? $pin : [continue]}}]
+        if {[llength $signals] == 2} {
+            foreach pin $signals {
+                if {$pin ne $other} {
+                    lappend found {*}[through_buffers $pin $upstream [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 60} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input ""
+        foreach pin [[$driver getInst] getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [$pin getSigType] in {SIGNAL CLOCK}} {
+                set input $pin
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc clock_arrival {inst} {
+    return [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {core_rst_n radio_rst_n}} {
+        continue
+    }
+    set upstream [expr {[$bterm getIoType] eq "OUTPUT"}]
+    foreach iterm [$net getITerms] {
+        if {$upstream ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            set registers [list $inst]
+        } else {
+            set registers {}
+            foreach pin [$inst getITerms] {
+                if {$pin ne $iterm && [$pin getSigType] eq "SIGNAL" && ($upstream ? [$pin isInputSignal] : [$pin isOutputSignal])} {
+                    lappend registers {*}[through_buffers $pin $upstream 1]
+                }
+            }
+        }
+        foreach register $registers {
+            set root [clock_root [[$register findITerm CLK] getNet]]
+            if {$root ne ""} {
+                dict set port_registers $root [$register getName] $register
+            }
+        }
+    }
+}
+
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set branches 0
+dict for {root registers} $port_registers {
+    set mean [expr {[mean_clock_arrival $root slow] * 1.05}]
+    set arrivals [dict map {name register} $registers {clock_arrival $register}]
+    utl::report [format "cts: %d registers at the ports of %s, late clock arrival %.3f to %.3f ns, mean %.3f ns" \
+        [dict size $arrivals] $root [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $mean]
+
+    # tree nets of this clock with the late arrival at their driver's output
+    set taps {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] >= 8 || [clock_root $net] ne $root} {
+            continue
+        }
+        set time [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+        lappend taps [list $net $time]
+    }
+
+    dict for {name arrival} $arrivals {
+        if {$arrival - $mean < $::env(PORT_SKEW_LIMIT)} {
+            continue
+        }
+        set register [dict get $registers $name]
+        lassign [$register getLocation] x y
+        set best {}
+        foreach tap $taps {
+            lassign $tap net time
+            if {$time > $mean - 0.05 || $time < $mean - 0.6} {
+                continue
+            }
+            foreach pin [$net getITerms] {
+                lassign [[$pin getInst] getLocation] pin_x pin_y
+                set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                if {$distance < 150 * [$block getDbUnitsPerMicron] && ($best eq {} || $distance < [lindex $best 0])} {
+                    set best [list $distance $net $time]
+                }
+            }
+        }
+        if {$best eq {}} {
+            utl::report [format "cts: %s at %.3f ns has no tree net early enough within 150 um" $name $arrival]
+            continue
+        }
+        lassign $best distance net time
+        set clock_pin [$register findITerm CLK]
+        set old [$clock_pin getNet]
+        set branch [odb::dbNet_create $block "${name}_clock_branch"]
+        $branch setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $branch
+        set buffer [odb::dbInst_create $block $branch_buffer "${name}_clock_buffer"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr branches
+        utl::report [format "cts: %s at %.3f ns gets a branch from %s (%.3f ns), %.0f um away" \
+            $name $arrival [$net getName] $time [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

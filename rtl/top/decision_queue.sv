@@ -11,29 +11,59 @@ module decision_queue (
   // an entry is {ack, overflow, user, group, outcome, bits 16:9, bit 0}, the other bits follow from these
   logic [22:0] entry [128];
   logic [6:0]  write_index;
-  logic [15:0] following_low;
-  logic [7:0]  following_high;
+  logic [15:0] next_low;
+  logic [7:0]  next_high;
   logic [7:0]  count;
   logic [7:0]  count_after_push;
+  logic [7:0]  held_after_leave;
   logic        overflow;
   logic        accept;
   logic        leave;
+  logic        load_incoming;
+  logic        load_next;
+  logic        advance;
+  logic        write_at_next;
+  logic        settled;
   logic [22:0] incoming;
-  logic [22:0] following;
+  logic [22:0] group_choice [8];
+  logic [22:0] group_entry [8];
+  logic [22:0] next_entry;
   logic [23:0] shown;
 
   assign accept = decision_valid && count != 8'd128;
   assign leave = dec_valid && dec_ready;
   assign incoming = {decision_entry[21], overflow, decision_entry[20:0]};
   assign count_after_push = count + 8'(accept);
+  assign held_after_leave = count - 8'(leave);
 
-  // the index of the entry after the head is held as two one-hot rings, low and high bits, because a binary
-  // index would drive some 3,000 multiplexer inputs across the array
+  // The slot of the next entry to show is held as two one-hot rings, low and high bits, because a binary index
+  // would drive some 3,000 multiplexer inputs across the array. The entry is read in two steps, a registered
+  // choice within each group of 16 by the low ring, then a choice among the 8 groups by the high ring, because one
+  // 128-way choice missed the clock once routed. The registered choice is stale for one cycle after the rings move
+  // or its entry is written, and the output register then waits for it.
   always_comb begin
-    following = 23'd0;
-    for (int i = 0; i < 128; i++)
-      following = following | (entry[i] & {23{following_low[i % 16] && following_high[i / 16]}});
+    for (int g = 0; g < 8; g++) begin
+      group_choice[g] = 23'd0;
+      for (int j = 0; j < 16; j++)
+        group_choice[g] = group_choice[g] | (entry[16 * g + j] & {23{next_low[j]}});
+    end
   end
+
+  always_ff @(posedge clk) begin
+    group_entry <= group_choice;
+  end
+
+  always_comb begin
+    next_entry = 23'd0;
+    for (int g = 0; g < 8; g++)
+      next_entry = next_entry | (group_entry[g] & {23{next_high[g]}});
+  end
+
+  // the output register is free when empty or taken at this edge
+  assign load_incoming = (!dec_valid || dec_ready) && held_after_leave == 8'd0 && accept;
+  assign load_next = (!dec_valid || dec_ready) && held_after_leave != 8'd0 && settled;
+  assign advance = load_incoming || load_next;
+  assign write_at_next = accept && next_low[write_index[3:0]] && next_high[write_index[6:4]];
 
   always_ff @(posedge clk) begin
     if (accept)
@@ -43,21 +73,23 @@ module decision_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= 7'd0;
-      following_low <= 16'd2;
-      following_high <= 8'd1;
+      next_low <= 16'd1;
+      next_high <= 8'd1;
       count <= 8'd0;
       overflow <= 1'b0;
+      settled <= 1'b0;
     end else begin
       if (accept)
         write_index <= write_index + 7'd1;
-      if (leave) begin
-        following_low <= {following_low[14:0], following_low[15]};
-        if (following_low[15])
-          following_high <= {following_high[6:0], following_high[7]};
+      if (advance) begin
+        next_low <= {next_low[14:0], next_low[15]};
+        if (next_low[15])
+          next_high <= {next_high[6:0], next_high[7]};
       end
       count <= leave ? count_after_push - 8'd1 : count_after_push;
       if (decision_valid)
         overflow <= !accept;
+      settled <= !advance && !write_at_next;
     end
   end
 
@@ -67,13 +99,11 @@ module decision_queue (
       dec_valid <= 1'b0;
       shown <= 24'd0;
     end else if (!dec_valid || dec_ready) begin
-      if (!dec_valid || count == 8'd1) begin
-        dec_valid <= accept;
-        if (accept)
-          shown <= {incoming[22], !incoming[22], incoming[21:0]};
-      end else begin
-        shown <= {following[22], !following[22], following[21:0]};
-      end
+      dec_valid <= load_incoming || load_next;
+      if (load_incoming)
+        shown <= {incoming[22], !incoming[22], incoming[21:0]};
+      else if (load_next)
+        shown <= {next_entry[22], !next_entry[22], next_entry[21:0]};
     end
   end
 

@@ -16,7 +16,7 @@ done
 
 results=build/flow/results/ihp-sg13g2
 partition_netlist=${SCAN_PARTITION_NETLIST:-$results/ackdet_antenna/base/6_final.v}
-top_netlist=${SCAN_TOP_NETLIST:-$results/ackdet/base-eco/6_final.v}
+top_netlist=${SCAN_TOP_NETLIST:-$results/ackdet/base/6_final.v}
 work=${SCAN_WORK:-build/own_checks/scan}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
