@@ -18,7 +18,8 @@ design_files = $(abspath $(shell $(PYTHON) -c 'import glob, json, re, sys; \
 	block = re.compile(r"^\s*module\s+%s\b" % sys.argv[2], re.M) if len(sys.argv) > 2 else None; \
 	print(" ".join(f for f in files if not (block and block.search(open(f).read()))))' $(1) $(2)))
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+# ORFS is given its steps one after another, also under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ANTENNA = $(ORFS) DESIGN_CONFIG=$(PROJECT_FLOW_DIR)/ackdet_antenna/config.mk VERILOG_FILES="$(call design_files,$(ANTENNA_DESIGN))"
 TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_FLOW_DIR)/ackdet/config.mk VERILOG_FILES="$(call design_files,$(TOP_DESIGN),ackdet_antenna)"
 ANTENNA_RESULTS = $(WORK)/results/ihp-sg13g2/ackdet_antenna/$(FLOW_VARIANT)

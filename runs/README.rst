@@ -151,3 +151,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - not run
      - 38,670
      - 7,946,000 (die)
+   * - route-top-3
+     - 4b3beae
+     - ``ackdet``
+     - GDS
+     - -1.341 (extracted)
+     - -2.46
+     - -0.112 (extracted)
+     - 0
+     - 0
+     -
+     - 7,946,000 (die)
+   * - eco-top-1
+     - 4b3beae
+     - ``ackdet``
+     - stopped in detailed routing (DRT-0206)
+     - -0.154 (repair estimate)
+     -
+     -
+     -
+     -
+     -
+     -
