@@ -99,3 +99,6 @@ RTL freeze
 
 The RTL is frozen at commit 135da3e. Every later change to ``rtl/`` needs a reason from a report, a review or a
 failing test, given in its commit message and in the run records.
+
+One change has followed. The decision queue reads its next entry in two registered steps (commit f33e6ee),
+because its single 128-way read missed setup on every routed top (run record route-top-3).

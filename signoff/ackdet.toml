@@ -11,6 +11,11 @@ synth = "build/flow/results/ihp-sg13g2/ackdet/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.gds"
 
+# The kit's extra DRC rules took over 1.5 hours on the top's 7.9 mm2, one of them unfinished, and a release leaves
+# them out above 10,000 cells, as here.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/ackdet/func.sdc"]

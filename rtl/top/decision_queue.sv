@@ -50,7 +50,8 @@ module decision_queue (
   end
 
   always_ff @(posedge clk) begin
-    group_entry <= group_choice;
+    for (int g = 0; g < 8; g++)
+      group_entry[g] <= group_choice[g];
   end
 
   always_comb begin
