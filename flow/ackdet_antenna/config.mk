@@ -17,3 +17,12 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# placement
+# The context memory's data pins, limited to 0.595 ns, saw up to 0.669 ns of slew once extracted, at a margin
+# of 20%.
+export SLEW_MARGIN = 40
+
+# clock tree
+# Hold at the context memory's data pins lost 0.04 ns from the global-route estimate to extraction.
+export HOLD_SLACK_MARGIN = 0.1
