@@ -67,19 +67,19 @@ Figures
    * - mutants over all modules
      - 28 of 30
      - 27 of 30
-     - signoff-antenna-2, signoff-top-1
+     - signoff-antenna-2, top-func-1
    * - mutants in control logic
      - 17 of 20
-     - 17 of 20
-     - signoff-antenna-2, signoff-top-1
+     - 18 of 20
+     - signoff-antenna-2, top-func-1
    * - line coverage
      - 98.7%
      - 99.2%
-     - signoff-antenna-2, signoff-top-1
+     - signoff-antenna-2, top-func-1
    * - branch coverage
      - 96.3%
      - 97.1%
-     - signoff-antenna-2, signoff-top-1
+     - signoff-antenna-2, top-func-1
 
 The surviving mutants are lost resets of flops that hold zero whenever they are next read, a saturation that no
 batch of 128 chips can reach, and changes that only delay a finger by one scheduler pass, which the specification

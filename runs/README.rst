@@ -173,3 +173,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      -
      -
      -
+   * - top-func-1
+     - f33e6ee
+     - ``ackdet``
+     - lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-antenna-4
+     - c055153
+     - ``ackdet_antenna``
+     - whole signoff run, clean build
+     - +1.001 (signoff)
+     - 0.00
+     - -0.012 (signoff, slow)
+     - 0
+     - see record
+     - 24,055
+     - 1,368,954 (die)

@@ -9,28 +9,30 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: not signed off.** Both levels are laid out at full size to GDS. The partition is signed off: its whole
-run ends in SIGNOFF PASS with 29 checks passed (signoff-antenna-3, figures in `runs/signoff.csv`). The top is routed but
-misses setup and hold, one electrical limit and its 1% share of static drop (signoff-top-1). Every open item is in
-`signoff/pending`, and `runs/` has the records.
+**Status: not signed off.** Both levels have been laid out at full size to GDS. A partition run in its whole
+sign-off ended in SIGNOFF PASS with 29 checks (signoff-antenna-3), but that database went through stages run again
+by hand, and the partition that make builds from the committed files is the one that counts (signoff-antenna-4
+and later, `runs/`). The top reached setup -0.253 ns and hold -0.159 ns at sign-off (signoff-top-2). Its
+remaining misses led to a change in the decision queue's read and to new repair margins, and the top has not yet
+been routed with them. Every open item is in `signoff/pending`, and `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, partition | 8.695 ns (115 MHz) | setup +0.835 ns, hold +0.032 ns, both modes, every corner | signoff-antenna-3 |
-| core clock, top | 8.695 ns (115 MHz) | setup -0.753 ns, hold -0.658 ns (open) | signoff-top-1 |
+| core clock, top | 8.695 ns (115 MHz) | setup -0.253 ns, hold -0.159 ns (open) | signoff-top-2 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
 | partition utilization | 52% | 52.0% as placed | place-2 |
-| cells as placed | about 76,000 | 4 x 24,068 + 38,117 = 134,389 with `LANES` = 2 | route-2, route-top-1 |
+| cells as placed | about 76,000 | 4 x 24,068 + 38,670 = 134,942 with `LANES` = 2 | route-2, route-top-2 |
 | SRAMs | 14 | 14 | route-top-1 |
 | channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
 | keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.05%, top 1.01% on VSS (open) | signoff-antenna-2, signoff-top-1 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 27 and 17 | signoff-antenna-2, bench helper runs |
-| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-2 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.05%, top 0.42% on VSS | signoff-antenna-2, signoff-top-2 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 27 and 18 | signoff-antenna-2, top-func-1 |
+| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-2, top-func-1 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
 `signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
@@ -61,7 +63,8 @@ packages it needs and checks that the rest is present.
 |---|---|
 | `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
+| `make -j2 signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts; a level counts only with SIGNOFF PASS |
 
 `build/` holds every result. Make it a link to a folder outside the checkout (for example under `/var/cache`)
 so that a clean checkout starts empty.
