@@ -14,5 +14,5 @@ two checks, both at the context memory's data inputs at the slow corner::
 Every other check passed: setup +1.001 ns, DRC and LVS clean, drop 0.04%, 34.1 mW, 24,055 cells as placed.
 
 The repair margins of 20% for slew and 0.03 ns for hold had left too little once the wires to the SRAM's pin edge
-were extracted. The partition now repairs with 40% and 0.1 ns (commit after c055153), and is built and signed off
+were extracted. The partition now repairs with 40% and 0.1 ns (commit 4b4d861), and is built and signed off
 again from its placement.
