@@ -127,7 +127,8 @@ dict for {root registers} $port_registers {
         set best {}
         foreach tap $taps {
             lassign $tap net time
-            if {$time > $mean - 0.05 || $time < $mean - 0.6} {
+            # the kit's fanout limit of 8 holds on clock nets too, branches already added included
+            if {$time > $mean - 0.05 || $time < $mean - 0.6 || [llength [$net getITerms]] > 8} {
                 continue
             }
             foreach pin [$net getITerms] {
