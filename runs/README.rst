@@ -195,3 +195,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - see record
      - 24,055
      - 1,368,954 (die)
+   * - signoff-antenna-5
+     - 4b4d861
+     - ``ackdet_antenna``
+     - SIGNOFF PASS, clean build
+     - +0.843 (signoff)
+     - 0.00
+     - +0.070 (signoff)
+     - 0
+     - 0 (kit deck)
+     - see record
+     - 1,368,954 (die)
+   * - signoff-top-3
+     - 4b4d861
+     - ``ackdet``
+     - whole signoff run, clean build
+     - -0.060 (signoff)
+     - -0.09
+     - +0.071 (signoff)
+     - 0
+     - 0 (kit deck, no extra rules)
+     - 45,457
+     - 7,946,000 (die)

@@ -9,28 +9,26 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: not signed off.** Both levels have been laid out at full size to GDS. A partition run in its whole
-sign-off ended in SIGNOFF PASS with 29 checks (signoff-antenna-3), but that database went through stages run again
-by hand, and the partition that make builds from the committed files is the one that counts (signoff-antenna-4
-and later, `runs/`). The top reached setup -0.253 ns and hold -0.159 ns at sign-off (signoff-top-2). Its
-remaining misses led to a change in the decision queue's read and to new repair margins, and the top has not yet
-been routed with them. Every open item is in `signoff/pending`, and `runs/` has the records.
+**Status: not signed off.** Both levels are built by `make -j2 signoff` from a clean checkout at full size to
+GDS. The partition ends in SIGNOFF PASS (signoff-antenna-5). The top's whole run passes 25 checks, DRC and LVS
+among them, and misses setup by 0.060 ns and the port-register clock skew (signoff-top-3). Every open item is in
+`signoff/pending`, and `runs/` has the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns (115 MHz) | setup +0.835 ns, hold +0.032 ns, both modes, every corner | signoff-antenna-3 |
-| core clock, top | 8.695 ns (115 MHz) | setup -0.253 ns, hold -0.159 ns (open) | signoff-top-2 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +0.843 ns, hold +0.070 ns, both modes, every corner | signoff-antenna-5 |
+| core clock, top | 8.695 ns (115 MHz) | setup -0.060 ns (open), hold +0.071 ns | signoff-top-3 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
 | partition utilization | 52% | 52.0% as placed | place-2 |
-| cells as placed | about 76,000 | 4 x 24,068 + 38,670 = 134,942 with `LANES` = 2 | route-2, route-top-2 |
+| cells as placed | about 76,000 | about 4 x 24,000 + 45,457 = 141,000 with `LANES` = 2 | signoff-antenna-4, signoff-top-3 |
 | SRAMs | 14 | 14 | route-top-1 |
 | channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
 | keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.05%, top 0.42% on VSS | signoff-antenna-2, signoff-top-2 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.05%, top 0.72% | signoff-antenna-2, signoff-top-3 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 27 and 18 | signoff-antenna-2, top-func-1 |
 | coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-2, top-func-1 |
 
