@@ -86,6 +86,16 @@ pointer whose data is held until the pointer has crossed. SRAM read data at the 
 inputs need 0.85 to 1.05 ns of hold at the slow corner, so the clock tree clocks each SRAM about 0.8 ns ahead of
 the registers around it, which also gives the read path that much more time.
 
+The top's register tree is built in four steps, all in ``flow/ackdet/post_cts.tcl`` and the scripts it sources.
+The tree builder spreads one H-tree over the bounding box of every top register, balanced against the partitions'
+clock insertion from their views; its taps stand in the east column. Clock wires over 300 um are then buffered.
+The registers in the strip south of the partitions hang from east-column taps on wires of up to 1.5 mm, so every
+leaf whose registers see the clock more than 0.25 ns after the median (``LATE_LEAF_LIMIT``, slow corner, placement
+estimate) is moved to a branch of its own, built by quartering those leaves' bounding box, balanced level by level
+and fed from the root trunk through buffers that bring its registers to the median. The two user-state SRAMs then
+get their early branches, and a register on a port path still more than 0.45 ns after the mean gets a buffer of its
+own from a nearby early tree net.
+
 Partition budget
 ----------------
 

@@ -45,6 +45,9 @@ export SETUP_SLACK_MARGIN = 0.3
 # Hold at the SRAMs' inputs lost up to 0.2 ns from the global-route estimate to extraction, so repair keeps that
 # much in hand.
 export HOLD_SLACK_MARGIN = 0.2
+# leaves whose registers see the clock later than the median by more than this (ns, slow corner) get a branch
+# of their own (flow/ackdet/late_leaves.tcl)
+export LATE_LEAF_LIMIT = 0.25
 # a register on a port path later than this (ns, at the slow corner) after the mean arrival gets its own branch
 export PORT_SKEW_LIMIT = 0.45
 
