@@ -217,3 +217,36 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck, no extra rules)
      - 45,457
      - 7,946,000 (die)
+   * - signoff-antenna-6
+     - 14844d3
+     - ``ackdet_antenna``
+     - SIGNOFF PASS, rebuilt from the same inputs as signoff-antenna-5
+     - +0.640 (signoff)
+     - 0.00
+     - +0.066 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 24,131
+     - 1,368,954 (die)
+   * - signoff-top-4
+     - 14844d3
+     - ``ackdet``
+     - whole signoff run
+     - -0.018 (signoff)
+     - -0.02
+     - +0.040 (signoff)
+     - 0
+     - 0 (kit deck, no extra rules)
+     - 45,188
+     - 7,946,000 (die)
+   * - signoff-top-5
+     - 5c971c7
+     - ``ackdet``
+     - SIGNOFF PASS, late-leaf branch in the tree
+     - +0.394 (signoff)
+     - 0.00
+     - +0.158 (signoff)
+     - 0
+     - 0 (kit deck, no extra rules)
+     - 45,092
+     - 7,946,000 (die)

@@ -9,28 +9,30 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: not signed off.** Both levels are built by `make -j2 signoff` from a clean checkout at full size to
-GDS. The partition ends in SIGNOFF PASS (signoff-antenna-5). The top's whole run passes 25 checks, DRC and LVS
-among them, and misses setup by 0.060 ns and the port-register clock skew (signoff-top-3). Every open item is in
-`signoff/pending`, and `runs/` has the records.
+**Status: both levels signed off at full size.** Both levels are built
+by `make -j2 signoff` from a clean checkout to GDS. The partition ends in SIGNOFF PASS (signoff-antenna-6), and so
+does the top's whole run (signoff-top-5), with setup +0.394 ns and hold +0.158 ns at the worst corner. Flat timing
+across both levels and the revision of the partition budgets are still open in `signoff/pending`, and `runs/` has
+the records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns (115 MHz) | setup +0.843 ns, hold +0.070 ns, both modes, every corner | signoff-antenna-5 |
-| core clock, top | 8.695 ns (115 MHz) | setup -0.060 ns (open), hold +0.071 ns | signoff-top-3 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +0.640 ns, hold +0.066 ns, both modes, every corner | signoff-antenna-6 |
+| core clock, top | 8.695 ns (115 MHz) | setup +0.394 ns, hold +0.158 ns, both modes, every corner | signoff-top-5 |
+| port-register clock skew, top | within 0.5 ns of the mean | 0.175 ns | signoff-top-5 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
 | partition utilization | 52% | 52.0% as placed | place-2 |
-| cells as placed | about 76,000 | about 4 x 24,000 + 45,457 = 141,000 with `LANES` = 2 | signoff-antenna-4, signoff-top-3 |
+| cells as placed | about 76,000 | 4 x 24,131 + 45,092 = 141,616 with `LANES` = 2 | signoff-antenna-6, signoff-top-5 |
 | SRAMs | 14 | 14 | route-top-1 |
 | channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
 | keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.05%, top 0.72% | signoff-antenna-2, signoff-top-3 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 27 and 18 | signoff-antenna-2, top-func-1 |
-| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-2, top-func-1 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.03%, top 0.43% | signoff-antenna-6, signoff-top-5 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 26 and 18 | signoff-antenna-6, signoff-top-5 |
+| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-6, signoff-top-5 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
 `signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
