@@ -93,3 +93,28 @@ final database equals the variant's byte for byte. Its whole run is signoff-top-
    * - static IR drop
      - 0.43%
      - 0.43%
+
+The top's clock tree at the end of the CTS stage is in ``runs/ackdet_clock_tree.png`` (the flow's own picture,
+slow corner): the branch for the late leaves runs along the strip at the south edge. ``runs/ackdet_route.png`` and
+``runs/ackdet_antenna_route.png`` are the routed layouts of signoff-top-5 and signoff-antenna-6.
+
+Flat timing and the project's scripts
+-------------------------------------
+
+``make flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state`` ran on the
+exports of signoff-top-5 and signoff-antenna-6. Flat timing annotated every loaded net in both modes at both
+corners::
+
+    flat func slow setup: WNS 0.323 ns, TNS 0.000 ns
+    flat func slow hold: WNS 0.072 ns, TNS 0.000 ns
+    flat func fast setup: WNS 2.667 ns, TNS 0.000 ns
+    flat func fast hold: WNS 0.054 ns, TNS 0.000 ns
+    flat shift slow setup: WNS 4.573 ns, TNS 0.000 ns
+    flat shift fast setup: WNS 7.075 ns, TNS 0.000 ns
+
+The setup miss of -0.222 ns that flat timing found on signoff-top-3 is gone. The bad input (a partition SPEF with
+one net left out) failed as it must. The budget table's before column was written again from these results. The
+scan shift passed through all 4 partition chains and all 20 chains of the top (17,932 scan flops), and its cut
+chain failed. The floorplan checks passed, and the cells as placed were recorded: 4 x 24,124 in the partition and
+44,432 in the top, 140,928 in all against the planned 76,000 (before the tree; the sign-off counts above include
+it). Static drop adds up to 0.081% on VDD and 0.468% on VSS across both levels, against 3%.

@@ -9,11 +9,12 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: both levels signed off at full size.** Both levels are built
-by `make -j2 signoff` from a clean checkout to GDS. The partition ends in SIGNOFF PASS (signoff-antenna-6), and so
-does the top's whole run (signoff-top-5), with setup +0.394 ns and hold +0.158 ns at the worst corner. Flat timing
-across both levels and the revision of the partition budgets are still open in `signoff/pending`, and `runs/` has
-the records.
+**Status: both levels signed off at full size.** `make -j2 signoff` builds both levels to GDS from the sources
+and signs each off; in this pass both were built by `make antenna` and `make top` from an empty build folder. The partition ends in SIGNOFF PASS
+(signoff-antenna-6), and so does the top's whole run (signoff-top-5), with setup +0.394 ns and hold +0.158 ns at
+the worst corner. Flat timing across both levels and all four partition instances meets setup by 0.323 ns and hold
+by 0.054 ns. The single revision of the partition budgets is still open in `signoff/pending`, and `runs/` has the
+records.
 
 ## Targets and results
 
@@ -22,6 +23,7 @@ the records.
 | core clock, partition | 8.695 ns (115 MHz) | setup +0.640 ns, hold +0.066 ns, both modes, every corner | signoff-antenna-6 |
 | core clock, top | 8.695 ns (115 MHz) | setup +0.394 ns, hold +0.158 ns, both modes, every corner | signoff-top-5 |
 | port-register clock skew, top | within 0.5 ns of the mean | 0.175 ns | signoff-top-5 |
+| flat timing, both levels, four instances | no negative slack | setup +0.323 ns (func, slow), hold +0.054 ns (fast) | make flat-timing on signoff-top-5 and signoff-antenna-6 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
