@@ -118,3 +118,13 @@ scan shift passed through all 4 partition chains and all 20 chains of the top (1
 chain failed. The floorplan checks passed, and the cells as placed were recorded: 4 x 24,124 in the partition and
 44,432 in the top, 140,928 in all against the planned 76,000 (before the tree; the sign-off counts above include
 it). Static drop adds up to 0.081% on VDD and 0.468% on VSS across both levels, against 3%.
+
+Hand-off views
+--------------
+
+``make handoff`` ran end to end for the first time on these results. Its SDC step stopped at first
+(``invalid command name "env_var_exists_and_non_empty"``: the flow's Liberty reader needs its utilities sourced
+first); with that fixed it wrote, under ``build/handoff``, the GDS, netlist, LEF, Liberty and SPEF at the slow,
+typical and fast corners and the SDC of both modes for each level, with the flat timing reports and the budget
+table. Each Liberty view was written in a session of its own: the top's ``dec_valid`` clock-to-output table starts
+at 4.650 ns slow, 2.940 ns typical and 2.007 ns fast. The final databases and GDS were unchanged by the run.
