@@ -66,24 +66,44 @@ Figures
      - Run
    * - mutants over all modules
      - 28 of 30
-     - 27 of 30
-     - signoff-antenna-2, top-func-1
+     - 26 of 30
+     - signoff-antenna-6, signoff-top-5
    * - mutants in control logic
      - 17 of 20
      - 18 of 20
-     - signoff-antenna-2, top-func-1
+     - signoff-antenna-6, signoff-top-5
    * - line coverage
      - 98.7%
      - 99.2%
-     - signoff-antenna-2, top-func-1
+     - signoff-antenna-6, signoff-top-5
    * - branch coverage
      - 96.3%
      - 97.1%
-     - signoff-antenna-2, top-func-1
+     - signoff-antenna-6, signoff-top-5
 
-The surviving mutants are lost resets of flops that hold zero whenever they are next read, a saturation that no
-batch of 128 chips can reach, and changes that only delay a finger by one scheduler pass, which the specification
-allows.
+Each decision's timing window has two ends. The case file gives the bench the earliest sample at which a decision
+can leave and, for a required decision, the last: the queue's drain time (800 core cycles) after the model's latest
+moment for the decision and after ``dec_ready`` stops being held low, the same allowance that makes the decision
+required. The later end was added after signoff-top-5; a case written with a drain time of 80 cycles failed it
+(``decision 56800000 left at sample 7746, after its deadline at sample 7745``), and the committed cases pass it.
+
+Surviving mutants of the top's draw in signoff-top-5, and what is known of each:
+
+- ``decision_queue.sv:67``, ``accept`` stuck at 1 in ``write_at_next``. Without an accept the write slot equals
+  the next slot only when the queue holds no entry beyond the one shown, and there the ``settled`` flag is not
+  read before the next accept, which clears it in both designs. This is equivalent by that reasoning; it was not
+  proved, and the deadline check above did not catch it.
+- ``sram_64x64.sv:36``, ``read_pending`` stuck at 1 (control): the read register then takes the macro's output
+  every cycle. Not analysed further; it is listed as a weakness of the bench.
+- ``result_sender.sv:84``, a bit of ``waiting`` stuck, and three lost resets (``align_valid``, ``first_arrival``,
+  ``config_grant``): lost resets of flops that hold zero whenever they are next read, and a change that the
+  result order within one pass does not show. Not analysed further.
+
+Surviving mutants of the partition's draw in signoff-antenna-6: a constant bit in the saturation of
+``lane_post.sv:26``, which no batch of 128 chips can reach; two lost resets (``seen_update``, ``scan_grant``); and
+two in control logic that were not analysed and are listed as weaknesses of the bench: ``context_port.sv:149``,
+``take_store || take_config`` stuck at 0 in ``update_valid``, and ``lane_post.sv:96``, ``step == 3'd0`` inverted in
+``new_estimate_i``.
 
 Other simulations
 -----------------
@@ -92,7 +112,8 @@ Other simulations
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves
 the reset pins undriven and must fail. ``tests/scan/run.sh`` shifts a pattern through every chain of the final
 netlists of both levels, with ``test_mode`` and ``scan_en`` at 1, and compares what comes out. All 20 chains of the
-routed top, 17,747 scan flops with the partitions', pass, and its ``--bad`` mode cuts a chain and must fail.
+routed top, 17,932 scan flops with the partitions', pass on signoff-top-5, and its ``--bad`` mode cuts a chain and
+must fail.
 
 RTL freeze
 ----------

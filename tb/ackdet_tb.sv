@@ -143,6 +143,7 @@ module ackdet_tb;
 
   // expectations
   logic [63:0] expect_word [MAX_EXPECT];
+  logic [31:0] expect_deadline [MAX_EXPECT];
   bit expect_matched [MAX_EXPECT];
   int ack_seen [int];
   int last_power_user [int];
@@ -320,7 +321,7 @@ module ackdet_tb;
     path_base = transmitter_base + 2 * transmitter_count;
     event_base = path_base + path_count;
     expect_base = event_base + event_count;
-    if (expect_base + expect_count != int'(case_words[0][31:0]) || expect_count > MAX_EXPECT)
+    if (expect_base + 2 * expect_count != int'(case_words[0][31:0]) || expect_count > MAX_EXPECT)
       fail("case file sizes do not add up");
     figures_enabled = case_words[9][63];
     measured_group = int'(case_words[9][51:48]);
@@ -330,6 +331,7 @@ module ackdet_tb;
     drop_max = int'(case_words[9][15:8]);
     for (int i = 0; i < expect_count; i++) begin
       expect_word[i] = case_words[expect_base + i];
+      expect_deadline[i] = case_words[expect_base + expect_count + i][31:0];
       expect_matched[i] = 1'b0;
     end
   endtask
@@ -372,6 +374,10 @@ module ackdet_tb;
     expected = expect_word[slot];
     if (sample_time < int'(expected[24:0]))
       fail($sformatf("decision %08h came before sample %0d", word, expected[24:0]));
+    // a required decision leaves within the queue's drain time once it is made and dec_ready is not held low
+    if (expected[47] && expect_deadline[slot] != 32'hFFFF_FFFF && sample_time > int'(expect_deadline[slot]))
+      fail($sformatf("decision %08h left at sample %0d, after its deadline at sample %0d", word, sample_time,
+                     expect_deadline[slot]));
     member = expected[46];
 
     overflow_expected = 1'b0;

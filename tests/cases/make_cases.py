@@ -155,6 +155,8 @@ WRITE_CYCLES = 400
 SWEEP_CYCLES = 700
 DRAIN_CYCLES = 800
 WORD_CYCLES = 3
+# a deadline word for a decision that may leave at any time
+DEADLINE_NONE = (1 << 32) - 1
 
 
 class Case:
@@ -333,23 +335,34 @@ class Case:
 
     # model
 
+    @staticmethod
+    def delivery_start(epoch, time):
+        """The first sample at or after time at which dec_ready is not held low, or None."""
+        modes = sorted(epoch.ready_modes)
+        level = READY_HIGH
+        for moment, mode in modes:
+            if moment <= time:
+                level = mode
+        if level != READY_LOW:
+            return time
+        return next((moment for moment, mode in modes if moment > time and mode != READY_LOW), None)
+
     def delivered(self, epoch):
         def check(phase, time):
             end = epoch.phase_ends.get(phase)
             if end is None:
                 return False
-            modes = sorted(epoch.ready_modes)
-            level = READY_HIGH
-            start = None
-            for moment, mode in modes:
-                if moment <= time:
-                    level = mode
-            if level != READY_LOW:
-                start = time
-            else:
-                start = next((moment for moment, mode in modes if moment > time and mode != READY_LOW), None)
+            start = self.delivery_start(epoch, time)
             return start is not None and start + self.timing.drain < end
         return check
+
+    def deadline_word(self, number, item):
+        """The last sample at which a required decision may leave: the queue's drain time after the decision is
+        made and dec_ready is no longer held low, the same allowance that makes the decision required."""
+        if not item.required:
+            return DEADLINE_NONE
+        start = self.delivery_start(self.epochs[number], item.latest)
+        return DEADLINE_NONE if start is None else min(start + self.timing.drain, DEADLINE_NONE - 1)
 
     def evaluate(self):
         streams = synthesize(self)
@@ -421,9 +434,11 @@ class Case:
         shift, noise bits and short PN states at chip 0, 3 samples and chips to synthesize, 4 counts of
         transmitters, paths, events and expected decisions, 5 to 8 each antenna's noise seed and sample
         checksum, 9 the figures and the dropped set, 10 the strobe phases after the first release. Then two
-        words per transmitter, one per path, one per event and one per expected decision.
+        words per transmitter, one per path, one per event and one per expected decision, then one deadline word
+        per expected decision in the same order.
         """
-        expectations = sorted((item for _, item in self.expectations), key=lambda item: (item.phase, item.earliest))
+        ordered = sorted(self.expectations, key=lambda entry: (entry[1].phase, entry[1].earliest))
+        expectations = [item for _, item in ordered]
         events = [event[3:] for event in sorted(self.events)]
         header = [
             0xACDE0001 << 32,
@@ -450,6 +465,7 @@ class Case:
         for time, opcode, argument in events:
             body.append(opcode << 56 | (time & 0xFFFFFF) << 32 | argument)
         body += [self.expectation_word(item) for item in expectations]
+        body += [self.deadline_word(number, item) for number, item in ordered]
         words = header + body
         words[0] |= len(words)
         return words
