@@ -250,3 +250,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck, no extra rules)
      - 45,092
      - 7,946,000 (die)
+   * - clean-2
+     - 21ce247
+     - ``ackdet_antenna``
+     - whole signoff run, clean checkout in another folder; fails the record only
+     - +0.885 (signoff)
+     - 0.00
+     - +0.081 (signoff)
+     - 0
+     - 0 (kit deck)
+     - see record
+     - 1,368,954 (die)
+   * - clean-2
+     - 21ce247
+     - ``ackdet``
+     - whole signoff run on the clone's partition; fails drc, lvs, levels, record
+     - +0.327 (signoff)
+     - 0.00
+     - +0.165 (signoff)
+     - 0
+     - 12,288 (metal1_pin_Offgrid)
+     - see record
+     - 7,946,000 (die)

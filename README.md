@@ -9,12 +9,15 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: both levels signed off at full size.** `make -j2 signoff` builds both levels to GDS from the sources
-and signs each off; in this pass both were built by `make antenna` and `make top` from an empty build folder. The partition ends in SIGNOFF PASS
+**Status: both levels signed off at full size, in the working checkout.** The partition ends in SIGNOFF PASS
 (signoff-antenna-6), and so does the top's whole run (signoff-top-5), with setup +0.394 ns and hold +0.158 ns at
-the worst corner. Flat timing across both levels and all four partition instances meets setup by 0.323 ns and hold
-by 0.054 ns. The single revision of the partition budgets is still open in `signoff/pending`, and `runs/` has the
-records.
+the worst corner; both were built by `make antenna` and `make top` from an empty build folder. Flat timing across
+both levels and all four partition instances meets setup by 0.323 ns and hold by 0.054 ns. `make -j2 signoff` in a
+clean checkout of the same sources in another folder (run record clean-2) builds a different partition layout from
+global placement on (setup +0.885 ns), which fails only the record check against `runs/signoff.csv`; the top
+built on it is not signed off there, and its GDS also shows 12,288 Metal1 pin off-grid markers inside `u_antenna0`
+that signoff-top-5 did not have. Both causes are open. The single revision of the partition budgets is also still open
+(`signoff/pending`), and `runs/` has the records.
 
 ## Targets and results
 
