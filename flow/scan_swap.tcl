@@ -25,7 +25,9 @@ proc in_synchronizer {name synchronizers} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept 0
-foreach inst [lsort [$block getInsts]] {
+# by name, so that the order (and with it each net's pin order) does not hang on where objects lie in memory
+foreach name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+    set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_dfrbpq?_[0-9]$} $master]} {
         continue
@@ -35,7 +37,6 @@ foreach inst [lsort [$block getInsts]] {
         continue
     }
     # swapMaster needs equal pin counts, so the scan flop is a new instance of the same name
-    set name [$inst getName]
     set connections [lmap iterm [$inst getITerms] {list [[$iterm getMTerm] getName] [$iterm getNet]}]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block [$db findMaster [string map {dfrbp sdfrbp} $master]] $name]
