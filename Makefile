@@ -217,16 +217,18 @@ ci-flow: $(ANTENNA_RESULTS)/3_3_place_gp.odb
 # the top's flow.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_CORES ?= 6
+# --record here rewrites runs/signoff.csv from the runs' figures
+SIGNOFF_ARGS ?=
 .PHONY: signoff-antenna signoff-top
 
 signoff-antenna: antenna
 	mkdir -p build/signoff
-	signoff run signoff/ackdet_antenna.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
+	signoff run signoff/ackdet_antenna.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		--out build/signoff/ackdet_antenna > build/signoff/ackdet_antenna.log 2>&1 || true
 	tail -n 3 build/signoff/ackdet_antenna.log
 
 signoff-top: top signoff-antenna
-	signoff run signoff/ackdet.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
+	signoff run signoff/ackdet.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		--out build/signoff/ackdet > build/signoff/ackdet.log 2>&1 || true
 	tail -n 3 build/signoff/ackdet.log
 

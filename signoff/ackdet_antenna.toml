@@ -28,20 +28,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# partition budget, first version: 6.1 ns outside on every link port
+# partition budget, revised once from flat timing (flow/ackdet_antenna/budget.tcl)
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 6.1]
-output_ns = [0.0, 6.1]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.0, 6.1]
-output_ns = [0.0, 6.1]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -49,14 +49,14 @@ load_ff = 10
 [[timing.port]]
 name = "sample_*"
 modes = ["func"]
-input_ns = [0.0, 46.0]
+input_ns = [0.0, 47.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "radio_rst_n"
 modes = ["func"]
-input_ns = [0.0, 46.0]
+input_ns = [0.0, 46.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -64,24 +64,24 @@ load_ff = 10
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 6.1]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# scan ports in functional mode, held to the link budget
+# scan ports in functional mode, with a budget of their own since the revision
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 6.1]
-output_ns = [0.0, 6.1]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 12.1]
+output_ns = [0.0, 12.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -53,13 +53,13 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # test, with scan chain 0 on radio_clk and chains 1 to 3 on core_clk
 set test_inputs [get_ports {scan_en test_mode scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -max $link_input_ns $test_inputs
+set_input_delay {*}$core -max $scan_input_ns $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $link_output_ns [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max $scan_output_ns [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$radio -max $link_input_ns [get_ports {scan_in[0]}]
+set_input_delay {*}$radio -max $scan_input_ns [get_ports {scan_in[0]}]
 set_input_delay {*}$radio -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$radio -max $link_output_ns [get_ports {scan_out[0]}]
+set_output_delay {*}$radio -max $scan_output_ns [get_ports {scan_out[0]}]
 set_output_delay {*}$radio -min 0 [get_ports {scan_out[0]}]
 
 # crossings
