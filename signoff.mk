@@ -16,7 +16,7 @@ ci-early-top:
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
 SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state
-.PHONY: flat-timing flat-timing-bad budget-table scan-shift check-targets four-state handoff
+.PHONY: flat-timing flat-timing-bad budget-table budget-rule scan-shift check-targets four-state handoff
 
 # flat timing reads the netlists and parasitics that the two sign-off runs exported from the final layouts
 FLAT = build/own_checks/flat
@@ -47,8 +47,27 @@ flat-timing-bad:
 	grep -q '^FAIL flat timing: .* loaded drivers have no parasitics' $(FLAT)/bad/log
 	@echo "flat_timing.tcl rejects a partition SPEF with one net left out"
 
+# the partition's own port slacks on the revised layout, then the table; the table checks the revision's rule
+PORTS = build/own_checks/ports
 budget-table:
+	mkdir -p $(PORTS)
+	$(foreach mode,func shift,PORT_MODE=$(mode) PORT_CORNER=slow PORT_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v \
+		PORT_SPEF=$(SIGNOFF_PARTITION)/parasitics/$(CORNER_NAME_slow).spef PORT_OUT=$(PORTS)/$(mode)_slow.tsv \
+		sta -no_splash -exit scripts/port_slack.tcl &&) true
 	python3 scripts/budget_table.py
+
+# the revision's rule on the results before it, which CI has: the committed budgets pass, and one budget 0.1 ns
+# off the rule fails
+RULE = build/own_checks/budget_rule
+budget-rule:
+	rm -rf $(RULE) && mkdir -p $(RULE)/ports
+	for mode in func shift; do cp runs/flat-before/ports_$${mode}_slow.tsv $(RULE)/ports/$${mode}_slow.tsv; done
+	python3 scripts/budget_table.py --slack runs/flat-before --ports $(RULE)/ports --out $(RULE)/budget.rst
+	sed 's/^set link_input_ns .*/set link_input_ns 2.4/' flow/ackdet_antenna/budget.tcl > $(RULE)/budget_bad.tcl
+	! python3 scripts/budget_table.py --budget $(RULE)/budget_bad.tcl --slack runs/flat-before --ports $(RULE)/ports \
+		--out $(RULE)/budget_bad.rst > $(RULE)/bad.log
+	grep -q '^FAIL budget table: func: input budget 2.4 ns, where the top.s use of 1.702 ns .* gives 2.3 ns' $(RULE)/bad.log
+	@echo "budget_table.py rejects a budget 0.1 ns off the revision's rule"
 
 scan-shift:
 	tests/scan/run.sh

@@ -27,6 +27,7 @@ step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,
 step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 12
 step four-state tests/four_state/run.sh
 step four-state-bad bash -c '! tests/four_state/run.sh --bad'
+step budget-rule make budget-rule
 step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci
 step early-antenna make ci-early-antenna FLOW_VARIANT=ci
 step early-top make ci-early-top FLOW_VARIANT=ci

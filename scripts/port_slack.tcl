@@ -48,7 +48,20 @@ set_propagated_clock [all_clocks]
 # set_load in the SDC is timed wrongly until the parasitics are read again
 read_or_fail read_spef $::env(PORT_SPEF)
 
-set property [dict get {slow slack_max fast slack_min} $corner]
+set delay [dict get {slow max fast min} $corner]
+# the worst slack of the paths that start (input) or end (output) at the port; the port's own slack property is
+# left aside, since it gives a figure for a port held constant, through which no path runs
+proc port_slack {port direction delay} {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
 set file [open $::env(PORT_OUT) w]
 puts $file "# ackdet_antenna alone, $::env(PORT_NETLIST) with $::env(PORT_SPEF), mode $mode, corner $corner"
 puts $file "port\tdirection\tslack_ns"
@@ -58,7 +71,7 @@ foreach port [get_ports *] {
     if {$direction ni {input output}} {
         continue
     }
-    set slack [get_property $port $property]
+    set slack [port_slack $port $direction $delay]
     set text [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? [format %.3f $slack] : "none"}]
     puts $file "[get_full_name $port]\t$direction\t$text"
     incr rows
