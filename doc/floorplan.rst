@@ -99,39 +99,65 @@ own from a nearby early tree net.
 Partition budget
 ----------------
 
-The link ports are registered at both ends with only wire and buffers between. The first budget gives 6.1 ns
+The link ports are registered at both ends with only wire and buffers between. The first budget gave 6.1 ns
 outside the partition on ``core_clk`` for every link port, which leaves 8.695 - 0.25 - 6.1 = 2.345 ns inside after
-the setup uncertainty. The route from ``u_antenna0`` needs about 2.4 ns in the top at the slow corner. The budget is
-revised once, from flat timing of all four instances with extracted parasitics of both levels, and the table of
-each port's budget and its worst flat slack is in the budget chapter.
+the setup uncertainty, since the route from ``u_antenna0`` was expected to need about 2.4 ns in the top at the slow
+corner. The budget was revised once, from flat timing of all four instances with extracted parasitics of both levels
+(signoff-top-5 with signoff-antenna-6). The top used at most 2.525 ns of a link budget (``res_valid`` from
+``u_antenna3``), so each revised budget is the top's largest use of the ports that share it plus 0.5 ns, rounded up
+to 0.1 ns. The budget chapter gives the derivation and the flat slack through every pin before and after.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, first
+     - Output delay, first
+     - Input delay, revised
+     - Output delay, revised
    * - ``cfg_valid``, ``cfg_data``, ``res_credit``
      - ``core_clk``
      - 6.1 ns
+     -
+     - 2.3 ns
      -
    * - ``cfg_credit``, ``res_valid``, ``res_data``
      - ``core_clk``
      -
      - 6.1 ns
+     -
+     - 3.1 ns
    * - ``core_rst_n``
      - ``core_clk``
      - 6.1 ns
      -
-   * - ``sample_data``, ``sample_strobe``, ``radio_rst_n``
+     - 5.0 ns
+     -
+   * - ``sample_data``, ``sample_strobe``
      - ``radio_clk``
      - 46 ns
      -
-   * - ``scan_in``, ``scan_out``
+     - 47.1 ns
+     -
+   * - ``radio_rst_n``
+     - ``radio_clk``
+     - 46 ns
+     -
+     - 46.9 ns
+     -
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` in functional mode
+     - ``core_clk``, ``radio_clk`` for chain 0
+     - 6.1 ns
+     - 6.1 ns
+     - 5.6 ns
+     - 5.9 ns
+   * - every port in shift mode
      - shift clocks
      - 10 ns
      - 10 ns
+     - 12.1 ns
+     - 12.4 ns
 
 The partition's ``core_rst_n`` feeds a local reset synchronizer, so the timed input reaches only two flops and the
 reset tree starts from a local register with the whole cycle to spread.

@@ -94,16 +94,25 @@ Surviving mutants of the top's draw in signoff-top-5, and what is known of each:
   read before the next accept, which clears it in both designs. This is equivalent by that reasoning; it was not
   proved, and the deadline check above did not catch it.
 - ``sram_64x64.sv:36``, ``read_pending`` stuck at 1 (control): the read register then takes the macro's output
-  every cycle. Not analysed further; it is listed as a weakness of the bench.
+  every cycle. The kit's model changes its output only on an edge that reads (the wrapper never reads and writes
+  together), and ``read_pending`` is 1 on exactly the edge after such a read. By induction over the edges after the
+  first read, the read register then holds the macro's output of the edge before in both designs, so the mutant is
+  equivalent after the first read; before it both registers hold no defined value, and the combiner sweeps the
+  memories after reset. This was argued, not proved.
 - ``result_sender.sv:84``, a bit of ``waiting`` stuck, and three lost resets (``align_valid``, ``first_arrival``,
   ``config_grant``): lost resets of flops that hold zero whenever they are next read, and a change that the
   result order within one pass does not show. Not analysed further.
 
 Surviving mutants of the partition's draw in signoff-antenna-6: a constant bit in the saturation of
 ``lane_post.sv:26``, which no batch of 128 chips can reach; two lost resets (``seen_update``, ``scan_grant``); and
-two in control logic that were not analysed and are listed as weaknesses of the bench: ``context_port.sv:149``,
-``take_store || take_config`` stuck at 0 in ``update_valid``, and ``lane_post.sv:96``, ``step == 3'd0`` inverted in
-``new_estimate_i``.
+two in control logic. ``lane_post.sv:96``, ``step == 3'd0`` inverted in ``new_estimate_i``: the register then
+loads in steps 1 to 7 instead of step 0, but what it loads depends only on the slot's estimate and the scaled
+pilot sums, which stay fixed while the post-processor runs, and it is first read in step 4; the mutant is
+equivalent by that reasoning, which assumes the slot's estimate does not change during the eight steps and was not
+proved. ``context_port.sv:149``, ``take_store || take_config`` stuck at 0 in ``update_valid``: the finger
+scheduler then misses a write to the finger that it has just read, and can queue a finger that a lane has just
+stored or skip one just configured. The bench does not make a store or configuration write land on the finger
+under the scheduler's read, so this is a weakness of the bench, not yet covered by a test.
 
 Other simulations
 -----------------

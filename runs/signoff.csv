@@ -2,32 +2,32 @@ name,figure,value
 ackdet,bench_cycles,216042
 ackdet,bench_fingers_carried,1024
 ackdet,bench_lane_occupancy_pct,68.4
-ackdet,cell_area_um2,818360
+ackdet,cell_area_um2,816894
 ackdet,core_area_um2,7.87577e+06
 ackdet,die_area_um2,7.94605e+06
 ackdet,excepted_endpoints,24
 ackdet,exceptions,10
-ackdet,hold_slack_ns,0.158317
+ackdet,hold_slack_ns,0.15531
 ackdet,max_delays_ns,8.695
 ackdet,period_ns,8.695
-ackdet,power_mw,201.134
-ackdet,setup_slack_ns,0.39428
+ackdet,power_mw,200.098
+ackdet,setup_slack_ns,-0.38747
 ackdet,synth_cells,29595
 ackdet,timed_endpoints,27877
-ackdet,wire_length_um,2.58774e+06
+ackdet,wire_length_um,2.58284e+06
 ackdet_antenna,bench_cycles,216042
 ackdet_antenna,bench_fingers_carried,1024
 ackdet_antenna,bench_lane_occupancy_pct,68.4
-ackdet_antenna,cell_area_um2,394026
+ackdet_antenna,cell_area_um2,392756
 ackdet_antenna,core_area_um2,1.34862e+06
 ackdet_antenna,die_area_um2,1.36895e+06
 ackdet_antenna,excepted_endpoints,394
 ackdet_antenna,exceptions,13
-ackdet_antenna,hold_slack_ns,0.065719
-ackdet_antenna,max_delays_ns,63.39
+ackdet_antenna,hold_slack_ns,0.08077
+ackdet_antenna,max_delays_ns,64.29
 ackdet_antenna,period_ns,8.695
-ackdet_antenna,power_mw,33.9053
-ackdet_antenna,setup_slack_ns,0.639561
+ackdet_antenna,power_mw,33.7452
+ackdet_antenna,setup_slack_ns,0.957012
 ackdet_antenna,synth_cells,20880
 ackdet_antenna,timed_endpoints,13956
-ackdet_antenna,wire_length_um,1.11795e+06
+ackdet_antenna,wire_length_um,1.12371e+06

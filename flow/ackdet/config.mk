@@ -39,9 +39,10 @@ export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_resize.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_cts.tcl
 # The SRAMs' branches run 1.5 mm from the clock port, and routing made them 0.4 ns later than their estimate,
 # so they lead by more here. Repair also keeps a setup margin, because extraction read the top's longest paths
-# about 0.45 ns slower than the global-route estimate.
+# about 0.45 ns slower than the global-route estimate, and one path 0.69 ns slower (signoff-top-6), of which the
+# estimates' corner scaling (flow/ackdet/corner_rc.tcl) takes back only a part.
 export SRAM_CLOCK_LEAD = 1.2
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.4
 # Hold at the SRAMs' inputs lost up to 0.2 ns from the global-route estimate to extraction, so repair keeps that
 # much in hand.
 export HOLD_SLACK_MARGIN = 0.2

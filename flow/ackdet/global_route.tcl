@@ -1,4 +1,5 @@
 source $::env(PROJECT_FLOW_DIR)/global_route.tcl
+source $::env(PROJECT_FLOW_DIR)/ackdet/corner_rc.tcl
 
 # diodes at hardened blocks
 # A block's abstract states no antenna areas, so its nets could break the rule in the GDS unseen. A diode goes

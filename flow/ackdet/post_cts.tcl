@@ -163,6 +163,7 @@ dict for {root registers} $port_registers {
 }
 
 detailed_placement
+source $::env(PROJECT_FLOW_DIR)/ackdet/corner_rc.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
