@@ -2,19 +2,19 @@ name,figure,value
 ackdet,bench_cycles,216042
 ackdet,bench_fingers_carried,1024
 ackdet,bench_lane_occupancy_pct,68.4
-ackdet,cell_area_um2,816894
+ackdet,cell_area_um2,822478
 ackdet,core_area_um2,7.87577e+06
 ackdet,die_area_um2,7.94605e+06
 ackdet,excepted_endpoints,24
 ackdet,exceptions,10
-ackdet,hold_slack_ns,0.15531
+ackdet,hold_slack_ns,0.152949
 ackdet,max_delays_ns,8.695
 ackdet,period_ns,8.695
-ackdet,power_mw,200.098
-ackdet,setup_slack_ns,-0.38747
+ackdet,power_mw,200.114
+ackdet,setup_slack_ns,0.691819
 ackdet,synth_cells,29595
 ackdet,timed_endpoints,27877
-ackdet,wire_length_um,2.58284e+06
+ackdet,wire_length_um,2.5919e+06
 ackdet_antenna,bench_cycles,216042
 ackdet_antenna,bench_fingers_carried,1024
 ackdet_antenna,bench_lane_occupancy_pct,68.4

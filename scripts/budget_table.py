@@ -383,8 +383,9 @@ def main():
             "output only paths that leave through it. A pin with no path is held constant in that mode or has no "
             "load on the other side."))
         out.write(paragraph(
-            f"The results before the revision are kept in {args.before} (written {written['before']}, from the "
-            "exports of signoff-top-5 and signoff-antenna-6 with the first budgets). The results after it were "
+            f"The results before the revision are kept in {args.before}, from the exports of signoff-top-5 and "
+            "signoff-antenna-6 with the first budgets (its README says when and how they were written; a checkout "
+            "gives its files new dates). The results after it were "
             f"written {written['after']} in {args.slack}, from the exports of the layouts built with the revised "
             "budgets."))
         out.write(".. list-table::\n   :header-rows: 1\n\n   * - Results\n     - Level\n     - Netlist\n"
