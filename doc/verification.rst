@@ -67,19 +67,19 @@ Figures
    * - mutants over all modules
      - 28 of 30
      - 26 of 30
-     - signoff-antenna-6, signoff-top-5
+     - signoff-antenna-7, signoff-top-7
    * - mutants in control logic
      - 17 of 20
      - 18 of 20
-     - signoff-antenna-6, signoff-top-5
+     - signoff-antenna-7, signoff-top-7
    * - line coverage
      - 98.7%
      - 99.2%
-     - signoff-antenna-6, signoff-top-5
+     - signoff-antenna-7, signoff-top-7
    * - branch coverage
      - 96.3%
      - 97.1%
-     - signoff-antenna-6, signoff-top-5
+     - signoff-antenna-7, signoff-top-7
 
 Each decision's timing window has two ends. The case file gives the bench the earliest sample at which a decision
 can leave and, for a required decision, the last: the queue's drain time (800 core cycles) after the model's latest
@@ -87,7 +87,7 @@ moment for the decision and after ``dec_ready`` stops being held low, the same a
 required. The later end was added after signoff-top-5; a case written with a drain time of 80 cycles failed it
 (``decision 56800000 left at sample 7746, after its deadline at sample 7745``), and the committed cases pass it.
 
-Surviving mutants of the top's draw in signoff-top-5, and what is known of each:
+Surviving mutants of the top's draw in signoff-top-7 (the same as in signoff-top-5), and what is known of each:
 
 - ``decision_queue.sv:67``, ``accept`` stuck at 1 in ``write_at_next``. Without an accept the write slot equals
   the next slot only when the queue holds no entry beyond the one shown, and there the ``settled`` flag is not
@@ -103,16 +103,16 @@ Surviving mutants of the top's draw in signoff-top-5, and what is known of each:
   ``config_grant``): lost resets of flops that hold zero whenever they are next read, and a change that the
   result order within one pass does not show. Not analysed further.
 
-Surviving mutants of the partition's draw in signoff-antenna-6: a constant bit in the saturation of
-``lane_post.sv:26``, which no batch of 128 chips can reach; two lost resets (``seen_update``, ``scan_grant``); and
-two in control logic. ``lane_post.sv:96``, ``step == 3'd0`` inverted in ``new_estimate_i``: the register then
-loads in steps 1 to 7 instead of step 0, but what it loads depends only on the slot's estimate and the scaled
-pilot sums, which stay fixed while the post-processor runs, and it is first read in step 4; the mutant is
+Surviving mutants of the partition's draw in signoff-antenna-7 (the same as in signoff-antenna-6): a constant bit in
+the saturation of ``lane_post.sv:26``, which no batch of 128 chips can reach; two lost resets (``seen_update``,
+``scan_grant``); and two in control logic. ``lane_post.sv:96``, ``step == 3'd0`` inverted in ``new_estimate_i``: the
+register then loads in steps 1 to 7 instead of step 0, but what it loads depends only on the slot's estimate and the
+scaled pilot sums, which stay fixed while the post-processor runs, and it is first read in step 4; the mutant is
 equivalent by that reasoning, which assumes the slot's estimate does not change during the eight steps and was not
-proved. ``context_port.sv:149``, ``take_store || take_config`` stuck at 0 in ``update_valid``: the finger
-scheduler then misses a write to the finger that it has just read, and can queue a finger that a lane has just
-stored or skip one just configured. The bench does not make a store or configuration write land on the finger
-under the scheduler's read, so this is a weakness of the bench, not yet covered by a test.
+proved. ``context_port.sv:149``, ``take_store || take_config`` stuck at 0 in ``update_valid``: the finger scheduler
+then misses a write to the finger that it has just read, and can queue a finger that a lane has just stored or skip
+one just configured. The mutant survives every case of the bench, so no case makes such a write change what leaves the
+block; this is a weakness of the bench, not yet covered by a test.
 
 Other simulations
 -----------------
@@ -121,7 +121,7 @@ Other simulations
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves
 the reset pins undriven and must fail. ``tests/scan/run.sh`` shifts a pattern through every chain of the final
 netlists of both levels, with ``test_mode`` and ``scan_en`` at 1, and compares what comes out. All 20 chains of the
-routed top, 17,932 scan flops with the partitions', pass on signoff-top-5, and its ``--bad`` mode cuts a chain and
+routed top, 17,932 scan flops with the partitions', pass on signoff-top-7, and its ``--bad`` mode cuts a chain and
 must fail.
 
 RTL freeze

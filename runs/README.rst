@@ -272,3 +272,47 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 12,288 (metal1_pin_Offgrid)
      - see record
      - 7,946,000 (die)
+   * - signoff-antenna-7
+     - 299dbe5
+     - ``ackdet_antenna``
+     - SIGNOFF PASS, revised budgets, scan swap by name
+     - +0.957 (signoff)
+     - 0.00
+     - +0.081 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 24,081 (before the tree)
+     - 1,368,954 (die)
+   * - signoff-top-6
+     - 299dbe5
+     - ``ackdet``
+     - whole signoff run; fails one setup endpoint
+     - -0.387 (signoff)
+     - -0.39
+     - +0.155 (signoff)
+     - 0
+     - 0 (kit deck, no extra rules)
+     - 44,422 (before the tree)
+     - 7,946,000 (die)
+   * - eco-3
+     - 299dbe5
+     - ``ackdet``
+     - ECO on the routed top; detailed route stopped (DRT-0206), not kept
+     - -0.388 (extracted, before the ECO)
+     -
+     - +0.153 (extracted)
+     -
+     - 333,763 (router, third iteration)
+     -
+     -
+   * - signoff-top-7
+     - b9a27c4
+     - ``ackdet``
+     - SIGNOFF PASS, estimates scaled by corner, setup margin 0.4 ns
+     - +0.692 (signoff)
+     - 0.00
+     - +0.153 (signoff)
+     - 0
+     - 0 (kit deck, no extra rules)
+     - 44,767 (before the tree)
+     - 7,946,000 (die)

@@ -83,3 +83,56 @@ Top: top-7
 corner and 0.88 at the fast one, before the repair after the tree and before global routing, and the top's setup
 margin rose from 0.3 to 0.4 ns (commit b9a27c4). On the tree of signoff-top-6, the scaling alone moved the
 placement estimate's worst setup slack from +0.345 to -0.017 ns. The top was rebuilt from the tree.
+
+Global route read the top at +0.40 ns (+0.30 before, on nominal capacitance) and the flow's final report at
++0.85 ns (+0.17 before). The repair after the tree added 282 hold buffers more than before, since the fast corner's
+estimate now has less capacitance. The top's whole run, signoff-top-7, ended in SIGNOFF PASS, 30 checks::
+
+    figures: ... cell_area_um2=8.2248e+05 wire_length_um=2.5919e+06 power_mw=200.11 period_ns=8.695 setup_slack_ns=0.69182 hold_slack_ns=0.15295 ...
+    SIGNOFF PASS ackdet: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Port skew 0.138 ns at the slow corner (limit 0.5), static drop 0.458% on VSS, mutants 26 of 30 and 18 of 20 in
+control logic, coverage 99.2% of lines and 97.1% of branches. ``runs/signoff.csv`` was written by these two runs
+(``make -j2 signoff SIGNOFF_ARGS=--record``, which ran the partition's sign-off again, with the same figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, worst corner)
+     - signoff-top-6
+     - signoff-top-7
+   * - setup slack
+     - -0.387 ns (1 endpoint)
+     - +0.692 ns
+   * - hold slack
+     - +0.155 ns
+     - +0.153 ns
+   * - port skew (limit 0.5 ns)
+     - not reached
+     - 0.138 ns
+   * - cell area
+     - 816,894 um2
+     - 822,480 um2
+   * - power
+     - 200.1 mW
+     - 200.1 mW
+
+Flat timing and the project's scripts on signoff-top-7 and signoff-antenna-7
+-----------------------------------------------------------------------------
+
+Every loaded net annotated, both modes, both corners::
+
+    flat func slow setup: WNS 0.529 ns, TNS 0.000 ns
+    flat func fast hold: WNS 0.075 ns, TNS 0.000 ns
+    flat shift slow setup: WNS 4.655 ns, TNS 0.000 ns
+    flat shift fast hold: WNS 0.075 ns, TNS 0.000 ns
+
+The budget table's after column was written from these results; the worst flat setup slack through a link pin is
+now 4.625 ns (``res_valid`` from ``u_antenna1``), and the partition alone keeps at least 0.947 ns through every
+port against the revised budgets (``scan_out`` in functional mode; 4.444 ns or more through the link ports). Scan shift passed through all 24 chains (and its cut chain failed), the
+floorplan checks passed, the four-state simulation passed (and its undriven resets failed), and the cells as
+placed, before the tree, were 4 x 24,081 + 44,767 = 141,091. Static drop across both levels: 0.082% on VDD,
+0.495% on VSS, against 3%.
+
+The layout pictures (``runs/ackdet_route.png``, ``runs/ackdet_antenna_route.png``) and the top's clock tree
+(``runs/ackdet_clock_tree.png``, slow corner, after the tree) are of these layouts.

@@ -9,35 +9,35 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: both levels signed off at full size, in the working checkout.** The partition ends in SIGNOFF PASS
-(signoff-antenna-6), and so does the top's whole run (signoff-top-5), with setup +0.394 ns and hold +0.158 ns at
-the worst corner; both were built by `make antenna` and `make top` from an empty build folder. Flat timing across
-both levels and all four partition instances meets setup by 0.323 ns and hold by 0.054 ns. `make -j2 signoff` in a
-clean checkout of the same sources in another folder (run record clean-2) builds a different partition layout from
-global placement on (setup +0.885 ns), which fails only the record check against `runs/signoff.csv`; the top
-built on it is not signed off there, and its GDS also shows 12,288 Metal1 pin off-grid markers inside `u_antenna0`
-that signoff-top-5 did not have. Both causes are open. The single revision of the partition budgets is also still open
-(`signoff/pending`), and `runs/` has the records.
+**Status: both levels signed off at full size, with the revised partition budgets.** The partition ends in
+SIGNOFF PASS (signoff-antenna-7, setup +0.957 ns, hold +0.081 ns) and so does the top's whole run (signoff-top-7,
+setup +0.692 ns, hold +0.153 ns), each at the worst corner of both modes; both were built by `make -j2 signoff`
+and `make top` from an empty build folder. Flat timing across both levels and all four partition instances meets
+setup by 0.529 ns and hold by 0.075 ns. The partition budgets were revised once from flat timing, and
+`doc/budget.rst` gives both versions with the derivation. A second checkout of the same sources in another folder
+builds databases equal byte for byte to these, from synthesis to the final layout of both levels (run record
+signoff-7); its own sign-off run is recorded in `runs/`. The list of open items (`signoff/pending`) is empty;
+the weaknesses of the bench that are known are listed in `doc/verification.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns (115 MHz) | setup +0.640 ns, hold +0.066 ns, both modes, every corner | signoff-antenna-6 |
-| core clock, top | 8.695 ns (115 MHz) | setup +0.394 ns, hold +0.158 ns, both modes, every corner | signoff-top-5 |
-| port-register clock skew, top | within 0.5 ns of the mean | 0.175 ns | signoff-top-5 |
-| flat timing, both levels, four instances | no negative slack | setup +0.323 ns (func, slow), hold +0.054 ns (fast) | make flat-timing on signoff-top-5 and signoff-antenna-6 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +0.957 ns, hold +0.081 ns, both modes, every corner | signoff-antenna-7 |
+| core clock, top | 8.695 ns (115 MHz) | setup +0.692 ns, hold +0.153 ns, both modes, every corner | signoff-top-7 |
+| port-register clock skew, top | within 0.5 ns of the mean | 0.138 ns | signoff-top-7 |
+| flat timing, both levels, four instances | no negative slack | setup +0.529 ns (func, slow), hold +0.075 ns (fast) | make flat-timing on signoff-top-7 and signoff-antenna-7 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
 | partition utilization | 52% | 52.0% as placed | place-2 |
-| cells as placed | about 76,000 | 4 x 24,131 + 45,092 = 141,616 with `LANES` = 2 | signoff-antenna-6, signoff-top-5 |
+| cells as placed | about 76,000 | 4 x 24,081 + 44,767 = 141,091 with `LANES` = 2, before the clock tree | make check-targets on signoff-top-7 and signoff-antenna-7 |
 | SRAMs | 14 | 14 | route-top-1 |
 | channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
 | keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.03%, top 0.43% | signoff-antenna-6, signoff-top-5 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 26 and 18 | signoff-antenna-6, signoff-top-5 |
-| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-6, signoff-top-5 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.037%, top 0.458% | signoff-antenna-7, signoff-top-7 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 26 and 18 | signoff-antenna-7, signoff-top-7 |
+| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-7, signoff-top-7 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
 `signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
@@ -66,7 +66,7 @@ packages it needs and checks that the rest is present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the budget revision's rule on the committed flat results, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
 | `make -j2 signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts; a level counts only with SIGNOFF PASS |
