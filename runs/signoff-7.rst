@@ -16,8 +16,10 @@ With that change, synthesis and floorplan of the partition in the working checko
 (``/var/cache/ackdet-clean``, another folder and path length) gave byte-equal ``1_synth.odb``, ``2_floorplan.odb``
 and, after ``make antenna`` in both (run clean-3), byte-equal ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``,
 ``6_final.odb``, ``6_final.def``, ``6_final.v``, Liberty views and abstract. The top built on them in both
-checkouts gave byte-equal databases from synthesis to ``6_final.odb``; the two GDS files differ in their header
-dates.
+checkouts (at commit b9a27c4) gave byte-equal ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``,
+``4_cts.odb``, ``5_2_route.odb``, ``5_route.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def``. The global
+route's database ``5_1_grt.odb`` differs (32 bytes longer in the clone) although the detailed route read from it
+is equal; that difference was not examined. The SPEF and GDS files differ in their header dates.
 
 The budget revision
 -------------------
