@@ -316,3 +316,14 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck, no extra rules)
      - 44,767 (before the tree)
      - 7,946,000 (die)
+   * - clean-3
+     - 9dd8784
+     - both
+     - SIGNOFF PASS at both levels, clean checkout in another folder; record check passed
+     - +0.957 / +0.692 (signoff)
+     - 0.00
+     - +0.081 / +0.153 (signoff)
+     - 0
+     - 0 (kit deck)
+     - as signoff-antenna-7 and signoff-top-7
+     - as signoff-antenna-7 and signoff-top-7

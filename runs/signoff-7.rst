@@ -138,3 +138,22 @@ placed, before the tree, were 4 x 24,081 + 44,767 = 141,091. Static drop across 
 
 The layout pictures (``runs/ackdet_route.png``, ``runs/ackdet_antenna_route.png``) and the top's clock tree
 (``runs/ackdet_clock_tree.png``, slow corner, after the tree) are of these layouts.
+
+Clean checkout: clean-3
+-----------------------
+
+The clone in ``/var/cache/ackdet-clean`` started this pass with an empty build folder and built every result from
+its own checkout: ``make antenna`` at commit 299dbe5, ``make top`` at 299dbe5 and again at b9a27c4 (the scaled
+estimates), then ``make -j2 signoff`` at commit 9dd8784, which found every flow result up to date and ran both
+sign-off runs without ``--record``, against the committed ``runs/signoff.csv``, and the project's scripts::
+
+    SIGNOFF PASS ackdet_antenna: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS ackdet: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both runs passed the record check, and their figures lines equal those of signoff-antenna-7 and signoff-top-7
+character for character. The lock is not applicable there because that folder has no locked limits beside it;
+in the working checkout it passed. Flat timing gave the same +0.529 ns setup and +0.075 ns hold, scan shift,
+floorplan and four-state checks passed, and ``doc/budget.rst`` came out equal apart from the dates of its
+results. The top's DRC passed: the 12,288 Metal1 pin off-grid markers of clean-2 inside ``u_antenna0`` are not
+there. They came with a partition whose own run had not passed, which the top then does not take as clean; that
+is the likely reading, and it was not examined further.
