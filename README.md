@@ -15,7 +15,8 @@ setup +0.692 ns, hold +0.153 ns), each at the worst corner of both modes; both w
 and `make top` from an empty build folder. Flat timing across both levels and all four partition instances meets
 setup by 0.529 ns and hold by 0.075 ns. The partition budgets were revised once from flat timing, and
 `doc/budget.rst` gives both versions with the derivation. A second checkout of the same sources in another folder
-builds databases equal byte for byte to these, from synthesis to the final layout of both levels, and its own
+builds databases equal byte for byte to these, from synthesis to the final layout of both levels (all but the top's
+global-route database, whose detailed route is equal all the same), and its own
 `make -j2 signoff` passes at both levels, the record check against `runs/signoff.csv` included (run clean-3,
 record signoff-7). The list of open items (`signoff/pending`) is empty;
 the weaknesses of the bench that are known are listed in `doc/verification.rst`.
