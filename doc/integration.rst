@@ -27,6 +27,13 @@ carries the slow clock-to-output at the fast corner. The Liberty views are timin
 chip-level timing. The flat timing reports come from the last ``make signoff``, which must be run before ``make
 handoff``.
 
+The flow and the views time the standard cells with the Liberty files of the flow's platform, revision 0.1.3 of
+the kit's cell library. Flat timing reads the kit's own files, revision 0.1.4, which give each input pin a range
+of capacitance and time the maximum of it. On the top's weakly driven paths this reads up to 0.16 ns slower: the
+worst path of signoff-top-7 (``g_link[0].u_result_receiver.count[0]`` to ``u_combiner.s1_soft_ack[11]``) has
++0.692 ns at sign-off, +0.529 ns in flat timing, and +0.692 ns again when flat timing reads revision 0.1.3
+(run record flat-liberty). Chip-level timing with revision 0.1.4 should expect the flat figures.
+
 Placement at the chip level
 ---------------------------
 
