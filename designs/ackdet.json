@@ -49,7 +49,8 @@
       "+test=links",
       "+test=slow +radio_ns=500",
       "+test=groups +radio_ns=20",
-      "+test=hold +radio_ns=20"
+      "+test=hold +radio_ns=20",
+      "+test=rewrite +radio_ns=20"
     ]
   },
   "spec": "doc/specification.rst",

@@ -223,39 +223,76 @@ def first_batch(window, finger, timing):
     raise ModelError(f"finger write at {window.early}..{window.late} leaves start {finger.start} near a limit")
 
 
-def finger_results(samples, antenna, index, history, timing, end):
-    """Results of one finger in one epoch.
+@dataclasses.dataclass
+class Visit:
+    position: int      # the write in the history whose context the lane serves
+    start: int | None  # unwrapped start of the batch, or None when the lane retires the finger
+    window: Window     # earliest load and latest arrival of the result at the combiner
+    optional: bool
 
-    history is a time-ordered list of ("write", window, finger) and ("clear", window) entries, where a clear is
-    a reset that empties the context memory and ready is the first sample time that capture writes after it.
-    A batch that a later entry may overtake gives an optional result, and the finger stops there.
+
+def finger_visits(history, timing, end):
+    """Lane visits of one finger in one epoch, in order of time within each write.
+
+    history is a time-ordered list of ("write", window, finger) and ("clear", window, ready) entries, where a
+    clear is a reset that empties the context memory and ready is the first sample time that capture writes
+    after it. A batch becomes due when its samples are in the buffer and the batch before it is stored, so
+    its result may come as late as the later of the two plus the service time. A batch that the next entry
+    may overtake gives an optional result, and so does every batch after it that may still become due before
+    that entry takes effect.
     """
-    results = []
+    visits = []
     for position, entry in enumerate(history):
         if entry[0] != "write" or not entry[2].enable:
             continue
         _, window, finger = entry
         following = history[position + 1][1] if position + 1 < len(history) else None
         start = first_batch(window, finger, timing)
+        if start is None:
+            visits.append(Visit(position, None, Window(window.early, window.late + timing.service), False))
+            continue
         ready = max((item[2] for item in history[:position] if item[0] == "clear"), default=0)
-        while start is not None:
+        stored = window.late
+        optional = False
+        while True:
             if start < ready + timing.margin:
-                raise ModelError(f"antenna {antenna} finger {index}: batch at {start} precedes sample {ready}")
-            due = start + DUE_AGE
-            arrival = Window(max(start + BATCH_SAMPLES, window.early), max(due, window.late) + timing.service)
+                raise ModelError(f"batch at {start} precedes sample {ready}")
             if start + BATCH_SAMPLES + 4 > end:
                 break
-            optional = arrival.late > end
-            if following is not None and not arrival.late < following.early:
-                if following.late < start + BATCH_SAMPLES:
-                    break
-                optional = True
-            result, finger = run_batch(samples, start, finger, antenna, index)
-            results.append(TimedResult(result, arrival, optional))
-            if optional:
+            if following is not None and following.late < start + BATCH_SAMPLES:
                 break
+            arrival = Window(max(start + BATCH_SAMPLES, window.early), max(start + DUE_AGE, stored) + timing.service)
+            if arrival.late - start > LAST_AGE - timing.margin:
+                raise ModelError(f"batch at {start} may be loaded after age {LAST_AGE}")
+            optional = optional or arrival.late > end or following is not None and not arrival.late < following.early
+            visits.append(Visit(position, start, arrival, optional))
+            stored = arrival.late
             start += BATCH_SAMPLES
+    return visits
+
+
+def finger_results(samples, antenna, index, history, timing, end):
+    """Results of one finger in one epoch, from the visits that serve a batch."""
+    try:
+        visits = finger_visits(history, timing, end)
+    except ModelError as error:
+        raise ModelError(f"antenna {antenna} finger {index}: {error}") from None
+    results = []
+    position = None
+    for visit in visits:
+        if visit.start is None:
+            continue
+        if visit.position != position:
+            position, finger = visit.position, history[visit.position][2]
+        result, finger = run_batch(samples, visit.start, finger, antenna, index)
+        results.append(TimedResult(result, visit.window, visit.optional))
     return results
+
+
+def hold_spans(history, timing, end):
+    """Times at which a lane may hold the finger, from its load to its store or release. The store follows the
+    result into the sender within a few cycles, so a span ends one sample after the result's window."""
+    return [Window(visit.window.early, visit.window.late + 1) for visit in finger_visits(history, timing, end)]
 
 
 # combiner

@@ -155,6 +155,10 @@ WRITE_CYCLES = 400
 SWEEP_CYCLES = 700
 DRAIN_CYCLES = 800
 WORD_CYCLES = 3
+# A write to a finger that a lane holds waits until the lane stores it, and the packets behind it wait as well.
+# The hold spans at most the batch in the lane's other slot and the finger's own, two visits at the budget of
+# 93.6 cycles, and its result may wait behind a close sweep of 64 users at one operation every two cycles.
+HOLD_CYCLES = 2 * 94 + 2 * 64
 # a deadline word for a decision that may leave at any time
 DEADLINE_NONE = (1 << 32) - 1
 
@@ -183,6 +187,7 @@ class Case:
         self.watchdog_ns = 0
         self.pause_cycles = 0
         self.release = 0
+        self.held_writes = 0
         self.initial_phases = (2, 2, 2, 2)
         self.epochs[0].clears.append((Window(0, 0), self.timing.ready))
         self.epochs[0].ready_modes.append((0, READY_HIGH))
@@ -237,19 +242,37 @@ class Case:
         order = -1 if time == IMMEDIATE else time
         self.events.append((len(self.epochs) - 1, order, len(self.events), time, opcode, argument))
 
+    def plan(self, time, length, slack=0):
+        """The time at which the bench's queue is free after the packet, the packet's deadline, and the window in
+        which it takes effect."""
+        time = 0 if time == IMMEDIATE else time
+        start = max(time, self.queue_free)
+        queue_free = start + self.samples(WORD_CYCLES * length + 4 + slack)
+        deadline = queue_free + self.samples(40)
+        return queue_free, deadline, Window(max(time, self.reset_end + 1), deadline + self.timing.write)
+
     def send(self, time, words, slack=0):
         for word in words:
             self.event(time, EVENT_CFG, word)
-        if time == IMMEDIATE:
-            time = 0
-        start = max(time, self.queue_free)
-        self.queue_free = start + self.samples(WORD_CYCLES * len(words) + 4 + slack)
-        deadline = self.queue_free + self.samples(40)
+        self.queue_free, deadline, window = self.plan(time, len(words), slack)
         self.event(self.events[-1][3], EVENT_DEADLINE, deadline)
-        return Window(max(time, self.reset_end + 1), deadline + self.timing.write)
+        return window
+
+    def may_hold(self, time, antenna, index, slack):
+        """Whether a lane may hold the finger while a write to it is on its way. The test uses the window that the
+        write has when it meets no hold, because a write that meets none in that window takes effect within it."""
+        window = self.plan(time, 5, slack)[2]
+        history = [("clear", clear, ready) for clear, ready in self.epoch.clears]
+        history += [("write", written, finger) for written, finger in self.epoch.finger_writes.get((antenna, index), [])]
+        history.sort(key=lambda entry: entry[1].early)
+        spans = model.hold_spans(history, self.timing, window.late + 4)
+        return any(span.overlaps(window) for span in spans)
 
     def write_finger(self, time, antenna, index, finger, slack=0):
         words = model.finger_packet(antenna, index, finger)
+        if self.may_hold(time, antenna, index, slack):
+            slack += HOLD_CYCLES
+            self.held_writes += 1
         window = self.send(time, words, slack)
         written = model.Finger.from_words(words[1] << 32 | words[2], words[3] << 32 | words[4])
         self.epoch.finger_writes.setdefault((antenna, index), []).append((window, written))
@@ -490,11 +513,15 @@ def choose_threshold(case, user, results, prefer_crossing, fraction=0.5):
     reach = max(sum(abs(item.result.soft) for item in items) for items in groups) // 64 + 2
     first = abs(sum(item.result.soft for item in groups[0]))
     candidates = range(1, min(1023, reach) + 1)
+    # a single repetition is preferred, else one outcome over a range of repetitions
     if prefer_crossing:
-        for threshold in sorted(candidates, key=lambda value: abs(value * 64 - fraction * first)):
-            bounds = [model.crossing_bound(items, threshold) for items in groups]
-            if len(bounds[0][0]) == 1 and not bounds[0][1] and all(len(bound[0]) <= 1 for bound in bounds):
-                return threshold
+        ordered = sorted(candidates, key=lambda value: abs(value * 64 - fraction * first))
+        for spread in (lambda possible: possible, lambda possible: {outcome for outcome, _ in possible}):
+            for threshold in ordered:
+                bounds = [model.crossing_bound(items, threshold) for items in groups]
+                if len(spread(bounds[0][0])) == 1 and not bounds[0][1] \
+                        and all(len(spread(bound[0])) <= 1 for bound in bounds):
+                    return threshold
     for threshold in candidates:
         if all(not model.crossing_bound(items, threshold)[0] for items in groups):
             return threshold
@@ -898,7 +925,7 @@ def reconfig(settings=None, times=None):
     if ("held", 0) in times:
         for k in range(4):
             moves.append((times[("held", 0)], lambda t, k=k: case.write_finger(
-                t, 0, 70 + k, case.finger(paths[(0, "held")], 3, 0, enable=0), slack=300)))
+                t, 0, 70 + k, case.finger(paths[(0, "held")], 3, 0, enable=0))))
     for time, action in sorted(moves, key=lambda item: item[0]):
         action(time)
 
@@ -1212,6 +1239,91 @@ def build_hold():
     return case
 
 
+def rewrite(settings=None):
+    settings = settings or {}
+    fingers = 20
+    case = Case("rewrite", 20.0, seed=103, service_cycles=SERVICE_CYCLES + fingers * 75 // 2)
+    case.noise_bits = 2
+    case.initial_phases = (3, 1, 0, 2)
+    rng = case.random
+    transmitters = [case.transmitter(user, pilot=8, ack=12, symbols=(rng.choice((1, -1, 0)), rng.choice((1, -1, 0))))
+                    for user in range(10)]
+
+    # twenty fingers on each antenna, two for each user, spread over 270 samples of delay
+    paths, owner = {}, {}
+    for antenna in range(model.ANTENNAS):
+        for k in range(fingers):
+            key = (antenna, 11 * k + 3)
+            owner[key] = (k + 3 * antenna) % len(transmitters)
+            paths[key] = case.path(antenna, transmitters[owner[key]], 40 + 13 * k + 5 * antenna + rng.randrange(3),
+                                   magnitude=rng.choice((16, 22, 28)))
+    case.prepare_codes(3 * model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+    for user in range(len(transmitters)):
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(0, user, True, threshold, setpoint)
+    for key, path in sorted(paths.items(), key=lambda item: item[1].delay):
+        case.write_finger(0, *key, case.finger(path, 0, 1))
+
+    def waited(key, time):
+        return (time - paths[key].delay - model.DUE_AGE) % model.BATCH_SAMPLES
+
+    def context(key, time, kind):
+        """The path's oldest batch that the lane still serves, its next batch that is not yet due, or that
+        batch with the finger off."""
+        path = paths[key]
+        window = case.plan(time, 5, HOLD_CYCLES)[2]
+        if kind == "behind":
+            number = (window.early - model.DUE_AGE - path.delay) // model.BATCH_SAMPLES
+            while model.BATCH_SAMPLES * number + path.delay < (window.late + case.timing.service
+                                                              + case.timing.margin - model.LAST_AGE):
+                number += 1
+        else:
+            number = (time - 200 - path.delay) // model.BATCH_SAMPLES + 1
+        group, batch = divmod(number, model.BATCHES_PER_GROUP)
+        pilot = (rng.randrange(-300, 300), rng.randrange(-300, 300))
+        return case.finger(path, group, batch, pilot=pilot, enable=int(kind != "off"))
+
+    # A burst every 200 samples goes to one antenna. It first rewrites three fingers of users 5 to 9 whose
+    # batch came due at least 20 samples before, so that a lane may hold them. A one-word packet of an unknown
+    # opcode follows the second and the third. The decoder drops it at once, so its deadline is the first that
+    # a held write ahead of it can miss. The burst then puts the finger of users 0 to 4 with the oldest batch
+    # behind, so that its next batch comes due at once, and the next burst rewrites it again after the lane
+    # has served that batch. Each user sees one kind of rewrite, and its result count shows that kind.
+    time, burst, behind = 900, 0, []
+    while time < 7000:
+        mine = sorted((key for key in paths if key[0] == burst % model.ANTENNAS), key=lambda key: waited(key, time))
+        held = [key for key in mine if owner[key] >= 5 and waited(key, time) >= 20][:3]
+        for number, key in enumerate(held):
+            case.write_finger(time, *key, context(key, time, rng.choices(("behind", "ahead", "off"), (7, 2, 1))[0]))
+            if number:
+                case.send(time, [0x3 << 28 | burst])
+        oldest = [key for key in mine if owner[key] < 5][-1]
+        for key in [oldest] + behind[-1:]:
+            case.write_finger(time, *key, context(key, time, "behind"))
+        behind.append(oldest)
+        time += 200
+        burst += 1
+    case.end(model.marker_sample(1) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_rewrite():
+    draft = rewrite()
+    draft.evaluate()
+    results = draft.results[0]
+    settings = {}
+    for user in range(len(draft.transmitters)):
+        mine = [item for item in results if item.result.user == user]
+        prefer = draft.transmitters[user].symbols[0] != 0
+        threshold = choose_threshold(draft, user, mine, prefer_crossing=prefer, fraction=0.3 + 0.05 * user)
+        group0 = [item for item in mine if item.result.group == 0]
+        settings[user] = (threshold, choose_setpoint(group0, user % 2 == 0))
+    case = rewrite(settings)
+    case.evaluate()
+    return case
+
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
@@ -1222,6 +1334,7 @@ RUNS = {
     "slow": build_slow,
     "groups": build_groups,
     "hold": build_hold,
+    "rewrite": build_rewrite,
 }
 
 
@@ -1234,8 +1347,9 @@ def main():
         case = RUNS[name]()
         case.write(arguments.out)
         required = sum(1 for _, item in case.expectations if item.required)
-        print(f"{name}: {len(case.paths)} paths, {len(case.events)} events, {len(case.expectations)} decisions "
-              f"({required} required), {sum(epoch.length for epoch in case.epochs)} samples")
+        print(f"{name}: {len(case.paths)} paths, {len(case.events)} events, {case.held_writes} of the finger writes "
+              f"may meet a hold, {len(case.expectations)} decisions ({required} required), "
+              f"{sum(epoch.length for epoch in case.epochs)} samples")
 
 
 if __name__ == "__main__":
