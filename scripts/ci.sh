@@ -28,6 +28,8 @@ step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,covera
 step four-state tests/four_state/run.sh
 step four-state-bad bash -c '! tests/four_state/run.sh --bad'
 step budget-rule make budget-rule
+step proofs make proofs
+step proofs-bad make proofs-bad
 step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci
 step early-antenna make ci-early-antenna FLOW_VARIANT=ci
 step early-top make ci-early-top FLOW_VARIANT=ci
