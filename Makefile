@@ -120,6 +120,28 @@ route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.gds
 top: final-top
 
+# equivalence proofs of the mutants that the bench cannot catch, and their bad inputs
+include formal/formal.mk
+
+# ECO round on the routed top, as a flow variant of its own
+# The round reads the top's sign-off parasitics, so the top is signed off first. Its edits are in
+# flow/ackdet/eco.tcl; the route and finish stages then run as in the flow, from the edited database.
+ECO_VARIANT ?= eco
+TOP_ECO = $(TOP) FLOW_VARIANT=$(ECO_VARIANT) PARTITION_VARIANT=$(FLOW_VARIANT)
+TOP_ECO_RESULTS = $(WORK)/results/ihp-sg13g2/ackdet/$(ECO_VARIANT)
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/ackdet/parasitics
+.PHONY: eco-top
+
+eco-top: $(TOP_RESULTS)/6_final.odb
+	@test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef || { echo "eco-top: no sign-off parasitics in $(ECO_PARASITICS)"; exit 1; }
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_eco_in.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
+	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$(ECO_PARASITICS)
+	$(TOP_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # hand-off views of the block and of the partition
 HANDOFF = build/handoff
 TOP_VIEWS = $(TOP_RESULTS)/ackdet.lef $(foreach corner,slow fast typ,$(TOP_RESULTS)/ackdet_$(corner).lib)
@@ -228,7 +250,7 @@ signoff-antenna: antenna
 	tail -n 3 build/signoff/ackdet_antenna.log
 
 signoff-top: top signoff-antenna
-	signoff run signoff/ackdet.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	signoff run signoff/ackdet.toml -D variant=$(FLOW_VARIANT) -D partition_variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		--out build/signoff/ackdet > build/signoff/ackdet.log 2>&1 || true
 	tail -n 3 build/signoff/ackdet.log
 

@@ -12,7 +12,7 @@ ci-early-antenna:
 ci-early-top:
 	$(MAKE) --no-print-directory $(ANTENNA_VIEWS) VIEW_SOURCE=3_3_place_gp
 	$(TOP) synth
-	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4 -D variant=$(FLOW_VARIANT)
+	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4 -D variant=$(FLOW_VARIANT) -D partition_variant=$(FLOW_VARIANT)
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
 SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state

@@ -2,9 +2,11 @@ include = "signoff/ackdet.limits.toml"
 design = "designs/ackdet.json"
 patience = 4
 
-# the flow variant whose results are judged
+# the flow variants whose results are judged, the top's and the partition's (an ECO of the top is a variant of its
+# own on the same partition)
 [vars]
 variant = "base"
+partition_variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ackdet/$variant/1_2_yosys.v"
@@ -35,9 +37,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "ackdet_antenna"
-lef = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna.lef"
-gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna_slow.lib", typical = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna_typ.lib", fast = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/ackdet_antenna_fast.lib" }
+lef = "build/flow/results/ihp-sg13g2/ackdet_antenna/$partition_variant/ackdet_antenna.lef"
+gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/$partition_variant/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/ackdet_antenna/$partition_variant/ackdet_antenna_slow.lib", typical = "build/flow/results/ihp-sg13g2/ackdet_antenna/$partition_variant/ackdet_antenna_typ.lib", fast = "build/flow/results/ihp-sg13g2/ackdet_antenna/$partition_variant/ackdet_antenna_fast.lib" }
 
 # the scan ports in functional mode, held to the configuration port's budget
 [[timing.port]]

@@ -1,7 +1,7 @@
 include = "signoff/ackdet_antenna.limits.toml"
 design = "designs/ackdet_antenna.json"
 
-# the flow variant whose results are judged; the top's layout is the one after its ECO
+# the flow variant whose results are judged
 [vars]
 variant = "base"
 

@@ -61,3 +61,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # The partition's GDS already holds its own SRAMs and cells, so only the top's SRAMs are merged beside it.
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_VIEWS)/6_final.gds
 
+
+# ECO
+# The round repairs at the sign-off parasitics. Its setup margin covers the estimate of the nets that it changes
+# until they are extracted again, and the 0.16 ns by which flat timing, on the kit's newer Liberty, reads the top's
+# weakly driven paths slower than sign-off.
+export ECO_TCL = $(PROJECT_FLOW_DIR)/ackdet/eco.tcl
+export ECO_SETUP_MARGIN = 0.2
+export ECO_HOLD_MARGIN = 0.05
