@@ -51,8 +51,39 @@ Runs
    * - ``hold``
      - 20 ns
      - the radio clock stopped across a core reset and after a radio reset release
+   * - ``rewrite``
+     - 20 ns
+     - bursts of finger rewrites every 200 samples: fingers that a lane may hold, fingers set behind so that
+       their next batch is due at once and rewritten again after it is served, unknown-opcode packets queued
+       behind writes that wait
 
-The runs take about 13 s of processor time together. A run passes only when its last line is ``BENCH PASS``.
+The runs take about 14 s of processor time together. A run passes only when its last line is ``BENCH PASS``.
+
+Timing windows
+--------------
+
+The model gives every result and every configuration word a window, and a result or word outside it fails the
+run. A finger's batch is due when its samples are in the buffer and the batch before it has been stored, so a
+batch's latest result is the later of its due age (260 samples) and the latest result of the batch before, plus
+the case's service time. Once a batch may be overtaken by the finger's next write, it and every later batch that
+may still come due before that write are optional. A case in which a batch could be loaded after the largest age
+of 1,000 samples is refused by the generator.
+
+A write to a finger that a lane holds waits until the lane stores it, and the packets behind it wait with it. A
+write whose window meets a time at which the model lets a lane hold the finger therefore gets 316 more cycles
+(``HOLD_CYCLES`` in the generator): the batch in the lane's other slot and the finger's own, at the budget of
+93.6 cycles a visit, rounded to 94, plus a close sweep of 64 users at one operation every two cycles. Every later
+deadline of the bench's queue moves with it. A monitor bound to the context port, in a build outside the bench,
+measured the longest hold of a lane slot at 132 cycles in ``rewrite`` and 150 in ``workload``, and eight writes
+of ``rewrite`` that waited for a held finger, by up to 114 cycles.
+
+Before these rules the generator stopped a finger's results at its first optional batch and gave writes no
+allowance for a held finger. The ``rewrite`` case, generated that way, failed on the design as written
+(``BENCH FAIL configuration word 560 not taken by sample 1912``), and with the allowance alone it failed on the
+result count (``user 0 group 0 result count 100, expected 75 to 93``). Both were faults of the reference side, and
+the case passes with both rules. The wider windows left 12 users of ``workload`` without a threshold that crosses
+on one repetition only, so the generator then picks a threshold with one outcome over a range of repetitions,
+which the bench checks as a range.
 
 Figures
 -------
@@ -87,32 +118,73 @@ moment for the decision and after ``dec_ready`` stops being held low, the same a
 required. The later end was added after signoff-top-5; a case written with a drain time of 80 cycles failed it
 (``decision 56800000 left at sample 7746, after its deadline at sample 7745``), and the committed cases pass it.
 
-Surviving mutants of the top's draw in signoff-top-7 (the same as in signoff-top-5), and what is known of each:
+Surviving mutants
+-----------------
 
-- ``decision_queue.sv:67``, ``accept`` stuck at 1 in ``write_at_next``. Without an accept the write slot equals
-  the next slot only when the queue holds no entry beyond the one shown, and there the ``settled`` flag is not
-  read before the next accept, which clears it in both designs. This is equivalent by that reasoning; it was not
-  proved, and the deadline check above did not catch it.
-- ``sram_64x64.sv:36``, ``read_pending`` stuck at 1 (control): the read register then takes the macro's output
-  every cycle. The kit's model changes its output only on an edge that reads (the wrapper never reads and writes
-  together), and ``read_pending`` is 1 on exactly the edge after such a read. By induction over the edges after the
-  first read, the read register then holds the macro's output of the edge before in both designs, so the mutant is
-  equivalent after the first read; before it both registers hold no defined value, and the combiner sweeps the
-  memories after reset. This was argued, not proved.
-- ``result_sender.sv:84``, a bit of ``waiting`` stuck, and three lost resets (``align_valid``, ``first_arrival``,
-  ``config_grant``): lost resets of flops that hold zero whenever they are next read, and a change that the
-  result order within one pass does not show. Not analysed further.
+The draws of signoff-top-7 and signoff-antenna-7 leave eleven survivors. Three are proved equivalent by the
+proofs below, and for the other eight the reason that no bench can catch them is given. None has a test that
+catches it.
 
-Surviving mutants of the partition's draw in signoff-antenna-7 (the same as in signoff-antenna-6): a constant bit in
-the saturation of ``lane_post.sv:26``, which no batch of 128 chips can reach; two lost resets (``seen_update``,
-``scan_grant``); and two in control logic. ``lane_post.sv:96``, ``step == 3'd0`` inverted in ``new_estimate_i``: the
-register then loads in steps 1 to 7 instead of step 0, but what it loads depends only on the slot's estimate and the
-scaled pilot sums, which stay fixed while the post-processor runs, and it is first read in step 4; the mutant is
-equivalent by that reasoning, which assumes the slot's estimate does not change during the eight steps and was not
-proved. ``context_port.sv:149``, ``take_store || take_config`` stuck at 0 in ``update_valid``: the finger scheduler
-then misses a write to the finger that it has just read, and can queue a finger that a lane has just stored or skip
-one just configured. The mutant survives every case of the bench, so no case makes such a write change what leaves the
-block; this is a weakness of the bench, not yet covered by a test.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Status
+   * - top
+     - ``decision_queue.sv:67``, ``accept`` stuck at 1 in ``write_at_next``
+     - proved equivalent (``formal/decision_queue.sby``)
+   * - top
+     - ``sram_64x64.sv:36``, ``read_pending`` stuck at 1 (control)
+     - proved equivalent from the second edge after the first read (``formal/sram_64x64.sby``)
+   * - partition
+     - ``lane_post.sv:96``, ``step == 3'd0`` inverted in ``new_estimate_i`` (control)
+     - proved equivalent at the lane's outputs (``formal/lane_post.sby``)
+   * - partition
+     - ``context_port.sv:149``, ``take_store || take_config`` stuck at 0 in ``update_valid`` (control)
+     - not observable at the ports, argued below
+   * - top
+     - ``result_sender.sv:84``, bit 1 of ``~selected`` stuck at 1 in ``waiting``
+     - unreachable, argued below
+   * - partition
+     - ``lane_post.sv:26``, a bit of the saturation constant
+     - unreachable, argued below
+   * - both
+     - lost resets of ``seen_update``, ``scan_grant`` (partition), ``config_grant``, ``align_valid`` and
+       ``first_arrival`` (top)
+     - not observable in functional mode, argued below
+
+``make proofs`` runs the proofs in SymbiYosys by k-induction. Each is a miter of the module as written and a copy
+with the mutant, made at run time from the RTL, with the same inputs and reset, and asserts that the outputs are
+equal. The decision queue's outputs are equal in every cycle. The SRAM wrapper, with the kit's own model of the
+macro, gives equal read data from the second clock edge after the first read, and the combiner sweeps both
+memories after reset before it reads them. ``lane_post`` with the mutant differs in ``new_estimate_i`` and
+``new_estimate_q`` in the cycle of step 1 alone, which ``finger_lane`` never reads, and that proof assumes that
+no start comes while the post-processor runs and that its estimate inputs stay fixed for the eight steps. Both
+assumptions are proved as assertions in ``finger_lane``, which in turn assumes the context port's return timing
+(word 0 two cycles and word 1 three cycles after the grant), proved in a third run on ``context_port``. What the
+proofs take as given is stated at the top of each ``.sby`` file: the same start contents of memories and
+registers without reset in both copies, reset in the first cycle, and the wiring of the modules in
+``ackdet_antenna``, which was read but not proved. ``make proofs-bad`` runs each proof with a mutant of the same
+line that is not equivalent, and each must give a trace. The proofs take about 40 s and the bad inputs about
+25 s, and CI runs both.
+
+The lane that loads a finger checks the context word again against the scheduler's choice
+(``lane_context.sv:118``) and serves the new words or releases the finger. Without ``update_valid`` a stale due
+decision is therefore undone in the lane, and a stale decision that the finger is not due only delays the finger
+to the next scan, less than one pass later, which the specification allows. A case of about 1,000 disable and
+enable rewrites that met the scheduler's read four times passed with and without the mutant, and was not kept.
+
+``lane_post`` drops ``result_valid`` in the cycle after its result is taken and needs eight or more cycles for the
+next, so lane 1 is never valid in that cycle and the extra ``waiting`` bit never changes which result is sent.
+The saturation constant is reached only by a sum of +32768, which needs all 128 samples at -128 in I and Q with
+equal spreading signs on every chip; equal signs force both short-code states to zero, and no long-code state then
+gives the pattern.
+
+Each lost reset is of a flop whose D input is 0 on every clock edge while its domain is in reset, and every
+partition reset lasts at least two core edges, because it is released through two flops. The flop is therefore
+cleared during reset as if it had its reset. Only a reset without a clock edge would show the difference, and
+that needs ``test_mode`` at 1.
 
 Other simulations
 -----------------
