@@ -98,19 +98,19 @@ Figures
    * - mutants over all modules
      - 28 of 30
      - 26 of 30
-     - signoff-antenna-7, signoff-top-7
+     - signoff-antenna-8, signoff-top-8
    * - mutants in control logic
      - 17 of 20
      - 18 of 20
-     - signoff-antenna-7, signoff-top-7
+     - signoff-antenna-8, signoff-top-8
    * - line coverage
      - 98.7%
      - 99.2%
-     - signoff-antenna-7, signoff-top-7
+     - signoff-antenna-8, signoff-top-8
    * - branch coverage
      - 96.3%
      - 97.1%
-     - signoff-antenna-7, signoff-top-7
+     - signoff-antenna-8, signoff-top-8
 
 Each decision's timing window has two ends. The case file gives the bench the earliest sample at which a decision
 can leave and, for a required decision, the last: the queue's drain time (800 core cycles) after the model's latest
@@ -121,7 +121,7 @@ required. The later end was added after signoff-top-5; a case written with a dra
 Surviving mutants
 -----------------
 
-The draws of signoff-top-7 and signoff-antenna-7 leave eleven survivors. Three are proved equivalent by the
+The draws of signoff-top-8 and signoff-antenna-8 (the same as in the runs before) leave eleven survivors. Three are proved equivalent by the
 proofs below, and for the other eight the reason that no bench can catch them is given. None has a test that
 catches it.
 
@@ -193,7 +193,7 @@ Other simulations
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves
 the reset pins undriven and must fail. ``tests/scan/run.sh`` shifts a pattern through every chain of the final
 netlists of both levels, with ``test_mode`` and ``scan_en`` at 1, and compares what comes out. All 20 chains of the
-routed top, 17,932 scan flops with the partitions', pass on signoff-top-7, and its ``--bad`` mode cuts a chain and
+routed top, 17,932 scan flops with the partitions', pass on signoff-top-8, and its ``--bad`` mode cuts a chain and
 must fail.
 
 RTL freeze

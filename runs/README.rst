@@ -327,3 +327,36 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck)
      - as signoff-antenna-7 and signoff-top-7
      - as signoff-antenna-7 and signoff-top-7
+   * - signoff-antenna-8
+     - 161cbfd
+     - ``ackdet_antenna``
+     - SIGNOFF PASS with the tenth bench run (rewrite) and the corrected model
+     - +0.957 (signoff)
+     - 0.00
+     - +0.081 (signoff)
+     - 0
+     - 0 (kit deck)
+     - as signoff-antenna-7
+     - as signoff-antenna-7
+   * - signoff-top-8
+     - 161cbfd
+     - ``ackdet``
+     - SIGNOFF PASS with the tenth bench run (rewrite) and the corrected model
+     - +0.692 (signoff)
+     - 0.00
+     - +0.153 (signoff)
+     - 0
+     - 0 (kit deck)
+     - as signoff-top-7
+     - as signoff-top-7
+   * - eco-4
+     - b36aeff
+     - ``ackdet``
+     - ECO round on signoff-top-7 (no edit needed), every wire laid again from the kept guides, to GDS
+     - +0.84 (flow report)
+     - 0.00
+     - +0.153 (sign-off parasitics, before the round)
+     - 0
+     - 0 (router)
+     - 44,767 (before the tree)
+     - 7,946,000 (die)

@@ -1,0 +1,96 @@
+signoff-antenna-8, signoff-top-8 and eco-4: the reference side, proofs of the survivors, and an ECO round
+=========================================================================================================
+
+No RTL or layout changed in these runs. The bench gained a tenth run, the model and the case generator were
+corrected, three surviving mutants were proved equivalent, and the top was taken once through the new ECO stage.
+
+The reference side
+------------------
+
+A case of dense finger rewrites, ``rewrite``, failed on the design as written when generated with the committed
+model and generator (commit b20a5fa)::
+
+    BENCH FAIL configuration word 560 not taken by sample 1912 (cycle 17613, sample 1913, epoch 0)
+
+The generator gave a write no allowance for a finger that a lane holds, although the specification makes such a
+write wait, and the packets behind it with it. With that allowance alone, the model's result count was too low::
+
+    BENCH FAIL user 0 group 0 result count 100, expected 75 to 93 (cycle 42465, sample 4614, epoch 0)
+
+The model stopped a finger's results at its first optional batch, and it timed each batch from its own due age
+only, although a batch comes due only after the one before it is stored. Both were corrected, as the verification
+chapter describes under timing windows (commit 2febf42), and ``rewrite`` passes. The wider windows changed the
+thresholds of some users in ``workload`` and ``burst``; ``workload`` now has 125 expected decisions, 118 of them
+required (115 and 110 before). The ten runs take 13.4 s (top) and 13.6 s (partition) of simulation together.
+
+Sign-off of both levels
+-----------------------
+
+``make -j2 signoff SIGNOFF_ARGS=--record``, with the sources of commit 161cbfd, found every flow result up to
+date and ran both levels with the new bench, gate-level simulation of all ten runs included::
+
+    SIGNOFF PASS ackdet_antenna: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS ackdet: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every figure is that of signoff-antenna-7 and signoff-top-7 but the top's power, 200.05 mW from the new
+``workload`` (200.11 mW before); ``runs/signoff.csv`` was rewritten by these runs. Mutants stayed at 28 of 30 and
+17 of 20 (partition) and 26 of 30 and 18 of 20 (top), and coverage at 98.7% and 96.3% (partition) and 99.2% and
+97.1% (top). Flat timing gave the same +0.529 ns setup and +0.075 ns hold; scan shift, floorplan, target and
+four-state checks passed, and their bad inputs failed.
+
+Survivors
+---------
+
+No new case caught a survivor. A case of about 1,000 disable and enable rewrites met the scheduler's read four
+times and passed both with and without ``context_port.sv:149`` stuck, because the lane checks the context word
+again when it loads the finger. The other survivors are unreachable or cleared during reset, as the verification
+chapter argues. ``make proofs`` proves three of them equivalent in SymbiYosys (commit 373834a)::
+
+    FORMAL PASS decision_queue proof, proved in 27 s
+    FORMAL PASS sram_64x64 proof, proved in 2 s
+    FORMAL PASS lane_post proof, proved in 5 s
+    FORMAL PASS lane_post environment, proved in 1 s
+    FORMAL PASS lane_post context, proved in 0 s
+
+The claim written for ``lane_post.sv:96`` was not exact: the mutant shows the previous estimate in the cycle of
+step 1, which the proof found and which ``finger_lane`` never reads. ``make proofs-bad`` gives a trace for each
+non-equivalent mutant of the same lines (steps 4, 2, 2, 79 and 4).
+
+ECO round: eco-4
+----------------
+
+``make eco-top`` ran the new ECO stage on the routed top of signoff-top-7. It read the sign-off parasitics and
+found the same slacks as sign-off, so the repair changed nothing::
+
+    eco: before the edits, worst setup slack 0.692 ns, worst hold slack 0.153 ns
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    eco: 0 cells new or resized, 0 removed, 45415 held in place
+    eco: wires of 44939 nets removed
+
+The earlier attempts (eco-1 to eco-3, record signoff-7) kept the routed wires, and the router either misread them
+(DRT-1010) or, with 1,362 nets cleared, laid new wires beside the old ones (335,060 violations in its first pass).
+Here every signal wire was removed and the guides kept, and the flow's route stage converged as it does in the
+flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route of the top
+     - first pass
+     - passes to zero
+     - antenna rounds
+     - route stage
+   * - flow (top-7)
+     - 11,932 violations
+     - 7
+     - 2 (54 and 7 nets)
+     - 21 min
+   * - eco-4
+     - 12,442 violations
+     - 5
+     - 3 (19, 2 and 1 nets)
+     - 17.5 min
+
+The flow's final report of the ECO layout reads +0.84 ns setup (+0.85 ns on top-7) with no DRC marker from the
+router. Its sign-off is given below. The signed-off layout stays the flow's own, since the round made no edit.
