@@ -93,4 +93,43 @@ flow:
      - 17.5 min
 
 The flow's final report of the ECO layout reads +0.84 ns setup (+0.85 ns on top-7) with no DRC marker from the
-router. Its sign-off is given below. The signed-off layout stays the flow's own, since the round made no edit.
+router. Its sign-off (``signoff run signoff/ackdet.toml -D variant=eco``, after signoff-antenna-8 had ended)::
+
+    SIGNOFF PASS ackdet: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, worst corner)
+     - signoff-top-8 (flow)
+     - eco-4 (ECO round, no edit)
+   * - setup slack
+     - +0.692 ns
+     - +0.758 ns
+   * - hold slack
+     - +0.153 ns
+     - +0.167 ns
+   * - cell area
+     - 822,480 um2
+     - 822,670 um2 (35 more antenna diodes)
+   * - wire length
+     - 2,591,896 um
+     - 2,590,700 um
+   * - power
+     - 200.05 mW
+     - 200.07 mW
+
+The new route is as good as the flow's. The delivered layout stays the flow's own, since the round made no edit.
+
+The ECO layout's first sign-off ran while signoff-antenna-8 was rewriting the partition's report, so the top could
+not take the partition as signed off. It then failed LVS (``nothing shows that this macro is clean``) and checked
+the partition's GDS inside, where DRC found the 12,288 Metal1 pin off-grid markers of clean-2 again::
+
+    fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid: ...' at (1613.94, 3520.94) in ackdet, ...
+
+Reading the GDS at the first marker places it inside a kit SRAM of ``u_antenna0``: the SRAM's cell
+``RM_IHPSG13_1P_BLDRV`` draws a Metal1 pin box from (0.001, 3.9) to (0.601, 4.5) um, off the 5 nm grid. A count
+over the kit's own GDS files finds 667 Metal1 pin shapes off the grid in the 256x64 macro, 795 in the 512x64 and
+571 in the 64x64; how the deck turns these into 12,288 markers was not worked out. The partition's own run leaves
+those macros unchecked as the kit's, and so does the top when the partition has passed. That run was stopped and the top's sign-off of the ECO layout was run again after
+signoff-antenna-8 had ended.
