@@ -360,3 +360,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (router)
      - 44,767 (before the tree)
      - 7,946,000 (die)
+   * - eco-4 sign-off
+     - b36aeff
+     - ``ackdet``
+     - SIGNOFF PASS of the ECO layout (31 checks)
+     - +0.758 (signoff)
+     - 0.00
+     - +0.167 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 44,767 (before the tree)
+     - 7,946,000 (die)
+   * - eco-5
+     - ab365d8
+     - ``ackdet``
+     - ECO round with edits (setup margin 0.9 ns: 8 cells resized, 6 pin swaps), routed, SIGNOFF PASS (31 checks)
+     - +0.738 (signoff)
+     - 0.00
+     - +0.167 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 44,767 (before the tree)
+     - 7,946,000 (die)

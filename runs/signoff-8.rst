@@ -133,3 +133,57 @@ over the kit's own GDS files finds 667 Metal1 pin shapes off the grid in the 256
 571 in the 64x64; how the deck turns these into 12,288 markers was not worked out. The partition's own run leaves
 those macros unchecked as the kit's, and so does the top when the partition has passed. That run was stopped and the top's sign-off of the ECO layout was run again after
 signoff-antenna-8 had ended.
+
+ECO round with edits: eco-5
+---------------------------
+
+eco-4 had nothing to repair, so the round's edit path was run once more with a setup margin of 0.9 ns
+(``make eco-top ECO_VARIANT=eco-setup ECO_SETUP_MARGIN=0.9``), which makes the repair work on the top's 18 paths
+under +0.9 ns. Its first attempt stopped in the repair::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _32916_/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_32918_/Y' and net '_14863_' at grid
+    (1904400, 1292400): found route to 1 pins, expected 3
+
+The buffering moves rebuild a net from its global route, and the kept guides reached only one of the net's three
+pins. Taking the placement as the estimate's source instead stopped the repair as well
+(``[ERROR EST-0104] inconsistent parasitics state``, with the sign-off SPEF read). The top's ECO edits now size
+and swap pins only (commit ab365d8)::
+
+    [INFO RSZ-0100] Repair move sequence: UnbufferMove SizeUpMove SwapPinsMove
+    final |       0 |       8 |        0 |      0 |     6 |    +0.0% |    0.900 | ...
+    eco: after the edits, worst setup slack 0.900 ns, worst hold slack 0.153 ns (changed nets estimated)
+    eco: 8 cells new or resized, 0 removed, 45407 held in place
+
+Eight cells were resized and six had their pins swapped; legalizing moved them 1.4 um at most. The route stage
+converged as in eco-4 (12,425 violations in the first pass, zero after the antenna rounds, 18 min).
+
+Its sign-off passed as well (``-D variant=eco-setup``)::
+
+    SIGNOFF PASS ackdet: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup paths (sign-off, func, slow)
+     - signoff-top-8
+     - eco-4 (no edit)
+     - eco-5 (edits to +0.9 ns)
+   * - ``u_combiner.s1_soft_ack[11]``
+     - +0.692 ns
+     - above +0.76 ns
+     - above +0.77 ns
+   * - worst of the decision-port paths (``dec_ready`` to ``u_decision_queue``)
+     - +0.755 ns
+     - +0.758 ns
+     - +0.738 ns (``count[7]``)
+   * - hold
+     - +0.153 ns
+     - +0.167 ns
+     - +0.167 ns
+
+The sized paths kept their gain, but the new route alone moves other paths by a few tens of picoseconds either
+way, so the worst slack after the round (+0.738 ns) is below the +0.900 ns that the repair reached on the old
+route's parasitics. A round meant to close a miss therefore needs a margin of about 0.1 ns over the target.
+The hold repair of the round found nothing to repair in either run, so its path through a new buffer is not yet
+exercised; it may meet the same limit as setup buffering did. The delivered layout stays the flow's own.

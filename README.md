@@ -22,7 +22,8 @@ whose detailed route is equal all the same), and its own `make -j2 signoff` pass
 check against `runs/signoff.csv` included (run clean-3, record signoff-7). The list of open items
 (`signoff/pending`) is empty. Three of the eleven surviving mutants are proved equivalent (`make proofs`) and the
 others are argued unobservable or unreachable in `doc/verification.rst`. An ECO round on the routed top
-(`make eco-top`, run eco-4) routes and finishes cleanly; it had no violation to repair.
+(`make eco-top`) routes, finishes and signs off, with no edit (run eco-4) and with eight resized cells (eco-5);
+the signed-off layout stays the flow's own.
 
 ## Targets and results
 
