@@ -186,6 +186,17 @@ partition reset lasts at least two core edges, because it is released through tw
 cleared during reset as if it had its reset. Only a reset without a clock edge would show the difference, and
 that needs ``test_mode`` at 1.
 
+Known weaknesses
+----------------
+
+- A change in the scheduler's timing or order that stays within one scan pass cannot be seen at the ports, since
+  the specification allows a finger to wait that long.
+- ``rewrite`` runs at light load, about 27% of the lanes' chip work, because its service allowance must stay under
+  one batch period. Its write deadlines add the hold allowance for every write that may meet a hold, so some fall
+  about 117 samples after their burst.
+- The hold allowance of 316 cycles is derived here, not stated in the specification. The longest hold measured is
+  150 cycles.
+
 Other simulations
 -----------------
 
