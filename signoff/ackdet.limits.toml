@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_fingers_carried"
 min = 1024
+
+# outline at RTL freeze: 2,198.88 x 3,613.68 um, four partitions in a column beside the PLL keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 7947000

@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 1,638.72 x 835.38 um, from 52% utilization of standard cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 1369000
