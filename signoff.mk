@@ -15,8 +15,8 @@ ci-early-top:
 	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4 -D variant=$(FLOW_VARIANT) -D partition_variant=$(FLOW_VARIANT)
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
-SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state
-.PHONY: flat-timing flat-timing-bad budget-table budget-rule scan-shift check-targets four-state handoff
+SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state latency
+.PHONY: flat-timing flat-timing-bad budget-table budget-rule scan-shift check-targets four-state latency handoff
 
 # flat timing reads the netlists and parasitics that the two sign-off runs exported from the final layouts
 FLAT = build/own_checks/flat
@@ -79,3 +79,10 @@ check-targets:
 four-state:
 	tests/four_state/run.sh
 	! tests/four_state/run.sh --bad
+
+# result latency on the RTL and on both levels' netlists, synthesized and final, and a build with the write delayed
+latency:
+	tests/latency/run.sh
+	tests/latency/run.sh --netlist synth --partition synth
+	tests/latency/run.sh --netlist final --partition final
+	tests/latency/run.sh --bad | grep -q "BENCH FAIL result latency"

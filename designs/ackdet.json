@@ -50,7 +50,9 @@
       "+test=slow +radio_ns=500",
       "+test=groups +radio_ns=20",
       "+test=hold +radio_ns=20",
-      "+test=rewrite +radio_ns=20"
+      "+test=rewrite +radio_ns=20",
+      "+test=interrupt +radio_ns=20",
+      "+test=order +radio_ns=20"
     ]
   },
   "spec": "doc/specification.rst",

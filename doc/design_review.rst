@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own
 hazards. Each finding below has a failing case, and the plan was changed as the fix column says. A second set of
-cases, found later by reading the plan against the requirements, is entered in the same way (S1 and S2).
+cases, found later by reading the plan against the requirements, is entered in the same way (S1 to S6).
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,31 @@ cases, found later by reading the plan against the requirements, is entered in t
      - The top takes the radio reset into ``core_clk`` after its radio synchronizer, the same signal that the
        partitions use, so both levels leave reset within a few core cycles.
      - bench run ``hold``
+   * - S4
+     - A radio reset alone comes while a lane holds a finger, and the searcher writes that finger again while the
+       clearing sweeps run. Were the lane left running, its store after the sweep would bring back the old
+       finger, and a write taken during the sweep would be cleared by it.
+     - moderate
+     - None needed. The reset table of the specification covers it: a radio reset resets the whole core domain,
+       the lane with it, and ``cfg_ready`` stays low through the top's sweep while the FINGER words wait for the
+       partition's credits until its own sweep ends.
+     - bench run ``interrupt``, whose radio reset comes while both lanes of every partition hold a finger;
+       ``resets`` and ``hold`` each have a radio reset and writes during the sweeps, but no lane holds a finger
+       at their resets
+   * - S5
+     - A core reset comes after the decoder has taken a FINGER header while the searcher still offers the
+       payload. The decoder starts again at a header and takes the payload words as headers, and one whose top
+       bits are 1 or 2 starts a packet of its own from the words that follow.
+     - serious
+     - A rule on the searcher, since a payload word cannot be told from a header and the RTL is frozen: a reset
+       ends any packet in progress, and the searcher drops the rest of it and offers a header as its first word
+       after the reset.
+     - bench run ``interrupt``
+   * - S6
+     - Two results of one user from two antennas, +225 and -140 against a limit of 192. If +225 enters first an
+       ACK decision is sent, and if -140 does, none. The reference model required a decision only when the final
+       sum crossed, so it accepted a missing ACK in the first order.
+     - moderate
+     - The rule and its consequence are stated in the specification and the interface chapter, and the model
+       requires a decision whenever some result crosses in every arrival order that the windows allow.
+     - bench run ``order``

@@ -53,6 +53,10 @@ clears every finger and user, drops its pending decisions, and holds ``cfg_ready
 end. The searcher must then write every user and finger again. Sample time restarts only with ``radio_rst_n``, so
 finger start times written after a core reset alone refer to the running sample count.
 
+A reset also ends any configuration packet in progress. The block cannot tell a payload word from a header, so
+the searcher must drop the words of an interrupted packet that were not yet taken and offer a header as its first
+word after the reset.
+
 Ports and timing
 ----------------
 

@@ -250,6 +250,11 @@ to different antennas are independent of each other and of user writes.
 
 A header with any other opcode is taken and dropped on its own, without payload.
 
+A core reset ends any packet in progress, and so does a radio reset, which resets the core domain too. The
+decoder cannot tell a payload word from a header, so after a reset it takes the first word as a header. The
+searcher, which shares ``core_rst_n`` with the block, must therefore drop the words of an interrupted packet that
+were not taken and offer a header as its first word after the reset. The interrupted packet has no effect.
+
 Finger context
 --------------
 
@@ -479,7 +484,9 @@ Where requests meet
    * - ACK of one user and group
      - a result that takes the sum's magnitude to or over ``threshold`` x 64
      - One ACK decision is sent at that result and the group is marked decided. Later results of the group still
-       add to its sums but send no ACK decision.
+       add to its sums but send no ACK decision, even when they take the sum back below the threshold. The
+       decision therefore depends on the order in which the results enter: the same results can give an ACK
+       decision in one order and none in another.
    * - group close
      - close of group g for a user whose ``cur_group`` is g
      - The power-control decision is sent if the user is active, the next group becomes current, the next group
@@ -500,6 +507,10 @@ Where requests meet
    * - ``dec_data`` register
      - ``dec_ready`` falls
      - The word stays until an edge with ``dec_valid`` and ``dec_ready`` both high.
+   * - packet decoder
+     - a core or radio reset after a header has been taken and before the last word of its payload
+     - The packet has no effect. The decoder takes the first word after the reset as a header once ``cfg_ready``
+       rises, so the searcher offers a header then and drops the rest of the interrupted packet.
    * - ``cfg_ready``
      - reset, clearing sweep, full destination
      - Low while the top's core domain is in reset or clearing, and while the word buffer of the packet decoder is

@@ -213,6 +213,11 @@ A result is added to the user's current group if its group equals ``cur_group``,
        decision is sent, ACK for a positive sum and NAK otherwise, with the result's repetition, and the group is
        marked decided with that outcome
 
+Results are applied one at a time in the order in which they enter the combiner, and the decision is taken at the
+first result that reaches the threshold, so it depends on that order. With a limit of 192 (threshold 3), results
+of +225 and -140 give an ACK decision when +225 enters first and none when -140 does, because the sum then stays
+between -192 and +192.
+
 A group ``g`` is closed once every partition has sent its marker for ``g``. The close passes every user through
 the pipeline in user order. For an active user it sends a power-control decision that asks for more power when
 the current power-control sum is negative, that is when the pilot energy falls below the setpoint times the noise

@@ -56,8 +56,24 @@ Runs
      - bursts of finger rewrites every 200 samples: fingers that a lane may hold, fingers set behind so that
        their next batch is due at once and rewritten again after it is served, unknown-opcode packets queued
        behind writes that wait
+   * - ``interrupt``
+     - 20 ns
+     - in mid-traffic, a core reset between a FINGER header and its payload and another between a USER header
+       and its payload, with the rest of each packet dropped, ``cfg_ready`` low through the reset and the
+       sweep, a header offered from the first cycle after the reset and held until it is taken, and the
+       traffic after it against the model; then a radio reset while both lanes of every partition hold a
+       finger, with every finger and user written again during the sweeps
+   * - ``order``
+     - 20 ns
+     - two users with the same two results, +225 and -140 against a limit of 192, arriving 400 samples apart in
+       opposite orders, by finger delay: an ACK decision for the user whose positive result comes first and none
+       for the other
 
-The runs take about 14 s of processor time together. A run passes only when its last line is ``BENCH PASS``.
+The runs take about 15 s of processor time together. A run passes only when its last line is ``BENCH PASS``.
+
+The bench's searcher follows the rule of the interface chapter at every reset: it drops the words of the packet
+in progress that were not taken and starts again with a header. In ``links`` this drops 39 words that earlier
+versions of the bench sent after its resets.
 
 Timing windows
 --------------
@@ -84,6 +100,13 @@ result count (``user 0 group 0 result count 100, expected 75 to 93``). Both were
 the case passes with both rules. The wider windows left 12 users of ``workload`` without a threshold that crosses
 on one repetition only, so the generator then picks a threshold with one outcome over a range of repetitions,
 which the bench checks as a range.
+
+The model takes results in arrival order. A decision is required when some result crosses the threshold in
+every order that the windows allow, even if the final sum lies below it, and a decision is refused when no order
+gives it. Before this rule the model required a decision only when the final sum crossed, so ``order`` would
+have passed with no ACK decision at all. With the rule ``workload.hex`` was generated again, with two more
+decisions and new thresholds for a few users, and passes. With the expected ACK decision moved to the other user
+of ``order`` the run fails (``BENCH FAIL unexpected ACK decision 80038000 for user 0 group 0``).
 
 Figures
 -------
@@ -196,9 +219,54 @@ Known weaknesses
   about 117 samples after their burst.
 - The hold allowance of 316 cycles is derived here, not stated in the specification. The longest hold measured is
   150 cycles.
+- The latency check is not part of the sign-off bench, so ``signoff`` neither runs it nor sees its figure. The
+  netlist runs of ``tests/latency/run.sh`` need the built netlists and are not part of CI.
+- The latency check judges only results that meet no other request, about a fifth of all results. A result that
+  waits behind another request is not held to any bound.
+- ``interrupt`` places its radio reset at a sample at which a monitor outside the bench saw both lanes of every
+  partition holding a finger (samples 4775 to 4795). A change of the scheduler's timing can move those holds
+  away from the reset without any run failing.
+- A result whose window meets a core reset and that may therefore be lost is left out of the model's sums, yet it
+  can still arrive before the reset and send a decision. The generator must keep such results away from a reset,
+  as ``interrupt`` does by placing each reset in a gap between results.
 
 Other simulations
 -----------------
+
+``tests/latency/run.sh`` measures the result latency that the specification gives for the combiner. It builds
+the testbench in Verilator with a monitor (``tests/latency/result_latency.sv``) bound to ``ackdet``, which reads
+``res_valid`` and ``res_data`` at the four partition instances and the enable, write and address pins of both
+user-state macros, and it runs every bench run. A result launched by a partition's output register at edge L
+meets no other request when no other word leaves any partition from edge L - 8 to L + 5, the distributed core
+reset is high from L - 8 to L + 12, neither memory is accessed from L - 3 to L, and from then until the result's
+write each memory sees exactly one read and one write, both of the result's user. For every such result the
+monitor counts the edges from L to the edge at which both memories are written at that user's address, fails the
+run (``BENCH FAIL result latency``) above six or without a write by L + 12, and prints ``FIGURE
+result_latency_cycles`` with the largest count. A run that has results and none that meets no other request
+fails. ``--netlist synth|final`` and ``--partition synth|final`` simulate the synthesized or final netlist of the
+top or of the partition in place of its RTL, with cell models from the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Results judged
+     - Latency
+   * - RTL, all twelve runs
+     - 7,218 in eleven runs (``links`` sends no result)
+     - 6 cycles in every run
+   * - top synthesized and final netlists, partition RTL, the first ten runs
+     - 7,213 in nine runs
+     - 6 cycles in every run
+   * - partition synthesized and final netlists, top RTL, the first ten runs
+     - 7,213 in nine runs
+     - 6 cycles in every run
+
+Its ``--bad`` mode patches a copy of the RTL so that the memories are written one cycle after the write register
+(``tests/latency/delay_write.patch``) and runs ``resets``, which must then fail on the latency check itself
+(``BENCH FAIL result latency: result of user 4 from antenna 0 launched at core edge 5823 is written 7 cycles
+later, above 6``). The check runs outside the sign-off bench, whose runs may not reach inside the design and
+whose gate-level runs rename every instance and net of the netlist. CI runs both modes on the RTL.
 
 ``tests/four_state/run.sh`` simulates the RTL in Icarus with four-state values and fails when ``cfg_ready`` or
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves

@@ -103,6 +103,21 @@ def user_packet(user, active, threshold, setpoint):
     return [header, (threshold & 0x3FF) << 22 | (setpoint & 0xFFF) << 10]
 
 
+def packet_length(header):
+    opcode = header >> 28 & 15
+    return 5 if opcode == OPCODE_FINGER else 2 if opcode == OPCODE_USER else 1
+
+
+def words_after_reset(words, taken):
+    """Words that the searcher still sends when a core reset comes after the first taken words of the stream have
+    been taken. The reset ends the packet in progress, so the rest of that packet is dropped and the next word
+    sent is a header."""
+    position = 0
+    while position < taken:
+        position += packet_length(words[position])
+    return words[position:]
+
+
 def marker_word(group):
     return 768 * group + 1152
 
@@ -359,6 +374,13 @@ def crossing_bound(results, threshold):
         none_possible = bool(optional.all())
     else:
         none_possible = not (low >= limit or high <= -limit)
+
+        # results apply in arrival order, so a result that crosses in every order makes the decision certain
+        # even when later results take the sum back
+        floor = base + maybe.astype(np.int64) @ np.minimum(values, 0) + values
+        ceiling = base + maybe.astype(np.int64) @ np.maximum(values, 0) + values
+        if (~optional & ((floor >= limit) | (ceiling <= -limit))).any():
+            none_possible = False
     span = Window(int(early[crossing].min()), int(late[crossing].max())) if len(crossing) else Window(0, 0)
     return possible, none_possible, span
 

@@ -27,6 +27,8 @@ step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,
 step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 12
 step four-state tests/four_state/run.sh
 step four-state-bad bash -c '! tests/four_state/run.sh --bad'
+step latency tests/latency/run.sh
+step latency-bad bash -c 'tests/latency/run.sh --bad | tee /dev/stderr | grep -q "BENCH FAIL result latency"'
 step budget-rule make budget-rule
 step proofs make proofs
 step proofs-bad make proofs-bad

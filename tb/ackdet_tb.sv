@@ -19,6 +19,7 @@ module ackdet_tb;
   localparam int EVENT_END = 7;
   localparam int EVENT_CLOCK_PAUSE = 8;
   localparam int EVENT_CORE_RESET_LATER = 9;
+  localparam int EVENT_CUT = 10;
 
   logic core_clk;
   logic core_rst_n;
@@ -115,6 +116,8 @@ module ackdet_tb;
   int queue_head;
   int queue_tail;
   int words_taken;
+  int words_dropped;
+  int drop_left;
   int deadline_target [MAX_QUEUE];
   int deadline_time [MAX_QUEUE];
   int deadline_epoch [MAX_QUEUE];
@@ -134,6 +137,15 @@ module ackdet_tb;
   logic [31:0] held_data;
   bit end_reached;
   int end_time;
+
+  // a core reset between a header and its payload
+  int cut_target;
+  int cut_hold;
+  bit cut_reset;
+  bit cut_watch;
+  bit cut_offered;
+  logic [31:0] cut_first;
+  int cuts_done;
 
   // words taken after a reset, while no partition can hold a credit yet
   bit watch_active;
@@ -489,6 +501,15 @@ module ackdet_tb;
     end
   endtask
 
+  // A reset ends the packet in progress, so the searcher drops the words of it not yet taken and starts again
+  // with a header.
+  task automatic drop_rest();
+    if (packet_fill > 0) begin
+      drop_left = packet_length - packet_fill;
+      held_valid = 1'b0;
+    end
+  endtask
+
   // The decoder parses afresh after a reset, and a FINGER header it cannot forward holds its two-word buffer
   // until the partition returns credits after its sweep.
   task automatic watch_word(logic [31:0] word);
@@ -560,6 +581,7 @@ module ackdet_tb;
         end
         EVENT_RADIO_RESET: begin
           close_phase();
+          drop_rest();
           start_watch();
           radio_rst_n = 1'b0;
           radio_in_reset = 1'b1;
@@ -575,6 +597,10 @@ module ackdet_tb;
           core_reset_hold = int'(argument[15:0]);
           core_reset_target = cycle + longint'(argument[31:16]);
           core_reset_pending = 1'b1;
+        end
+        EVENT_CUT: begin
+          cut_target = queue_tail;
+          cut_hold = int'(argument[15:0]);
         end
         EVENT_DEC_READY: ready_mode = int'(argument);
         EVENT_CFG_GAPS: gap_level = int'(argument);
@@ -594,6 +620,7 @@ module ackdet_tb;
 
   task automatic start_core_reset();
     close_phase();
+    drop_rest();
     start_watch();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
@@ -706,17 +733,41 @@ module ackdet_tb;
       cycle++;
 
       if (cfg_taken) begin
+        if (cut_watch) begin
+          if (held_data != cut_first)
+            fail($sformatf("word %08h taken after the reset, not the header %08h offered first", held_data,
+                           cut_first));
+          $display("reset between header and payload: first word after it taken %0d cycles after the release",
+                   cycle - 1 - reset_release_cycle);
+          cut_watch = 1'b0;
+        end
         note_word_taken(held_data);
         queue_head++;
         held_valid = 1'b0;
         cfg_taken = 1'b0;
+
+        // the reset comes before the payload can be offered, and the searcher drops it
+        if (queue_head - 1 == cut_target && !core_in_reset) begin
+          cut_target = -1;
+          core_reset_hold = cut_hold;
+          start_core_reset();
+          if (drop_left == 0)
+            fail("the reset between a header and its payload found no packet in progress");
+          cut_reset = 1'b1;
+          cuts_done++;
+        end
       end
 
       if (core_in_reset) begin
+        if (cut_reset && cycle > core_assert_cycle && cfg_ready)
+          fail("cfg_ready high in the reset between a header and its payload");
         if (core_reset_left == 0) begin
           core_rst_n = 1'b1;
           core_in_reset = 1'b0;
           reset_release_cycle = cycle;
+          cut_watch = cut_reset;
+          cut_offered = 1'b0;
+          cut_reset = 1'b0;
         end else begin
           core_reset_left--;
         end
@@ -732,12 +783,29 @@ module ackdet_tb;
         watch_active = 1'b0;
 
       // drive for the next rising edge
+      while (drop_left > 0 && queue_head < queue_tail) begin
+        queue_head++;
+        words_dropped++;
+        drop_left--;
+      end
       if (!held_valid && queue_head < queue_tail && int'($urandom % 256) >= gap_level) begin
         held_valid = 1'b1;
         held_data = cfg_queue[queue_head % MAX_QUEUE];
       end
       cfg_valid = held_valid;
       cfg_data = held_valid ? held_data : 32'($urandom);
+
+      // after that reset a header is offered from the first cycle on and held until it is taken
+      if (cut_watch) begin
+        if (!cut_offered) begin
+          if (!cfg_valid || core_in_reset)
+            fail("no header offered in the first cycle after the reset between a header and its payload");
+          cut_first = cfg_data;
+          cut_offered = 1'b1;
+        end else if (!cfg_valid || cfg_data != cut_first) begin
+          fail("the first word after the reset was withdrawn before it was taken");
+        end
+      end
       case (ready_mode)
         0: dec_ready = 1'b0;
         1: dec_ready = 1'b1;
@@ -767,7 +835,8 @@ module ackdet_tb;
       cfg_taken = cfg_valid && cfg_ready && !in_reset;
 
       // deadlines
-      while (deadline_head < deadline_tail && words_taken + int'(cfg_taken) >= deadline_target[deadline_head % MAX_QUEUE])
+      while (deadline_head < deadline_tail
+             && words_taken + words_dropped + int'(cfg_taken) >= deadline_target[deadline_head % MAX_QUEUE])
         deadline_head++;
       if (deadline_head < deadline_tail && deadline_epoch[deadline_head % MAX_QUEUE] == epoch && !radio_in_reset
           && sample_time > deadline_time[deadline_head % MAX_QUEUE])
@@ -811,6 +880,9 @@ module ackdet_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d decisions checked, %0d configuration words, %0d samples per antenna in epoch %0d",
              test_name, decisions_taken, words_taken, sample_time, epoch);
+    if (words_dropped > 0)
+      $display("%0d words of packets that a reset ended were dropped, %0d resets between a header and its payload",
+               words_dropped, cuts_done);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -865,6 +937,15 @@ module ackdet_tb;
     queue_head = 0;
     queue_tail = 0;
     words_taken = 0;
+    words_dropped = 0;
+    drop_left = 0;
+    cut_target = -1;
+    cut_hold = 0;
+    cut_reset = 1'b0;
+    cut_watch = 1'b0;
+    cut_offered = 1'b0;
+    cut_first = 32'd0;
+    cuts_done = 0;
     deadline_head = 0;
     deadline_tail = 0;
     ready_mode = 1;

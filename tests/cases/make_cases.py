@@ -27,6 +27,7 @@ EVENT_CFG_GAPS = 6
 EVENT_END = 7
 EVENT_CLOCK_PAUSE = 8
 EVENT_CORE_RESET_LATER = 9
+EVENT_CUT = 10
 
 READY_LOW, READY_HIGH, READY_TOGGLE, READY_RANDOM = range(4)
 
@@ -290,12 +291,14 @@ class Case:
     def cfg_gaps(self, time, level):
         self.event(time, EVENT_CFG_GAPS, level)
 
-    def core_reset(self, time, hold_cycles=40, after_release=0, later=0, lost_word=None):
+    def core_reset(self, time, hold_cycles=40, after_release=0, later=0, lost_word=None, cut=False):
         """A core reset at time, or with after_release a number of core cycles after the release of the reset
         before, which the bench waits for from time on, or with later a number of core cycles after time.
 
         lost_word is given when the radio clock stands still from time through the reset and the sweep. Sample
-        time then stops, and the buffers miss only that word, which still holds the word 256 before it."""
+        time then stops, and the buffers miss only that word, which still holds the word 256 before it.
+
+        With cut the bench itself starts the reset, when the header of the packet sent at time is taken."""
         if after_release:
             time = max(time, self.release + self.samples(after_release))
             event_time = self.release
@@ -308,7 +311,9 @@ class Case:
         epoch = len(self.epochs) - 1
         self.events = [event[:5] + (event[5] + delay,) if event[0] == epoch and event[4] == EVENT_DEADLINE
                        and event[5] >= time else event for event in self.events]
-        if later:
+        if cut:
+            pass
+        elif later:
             self.event(event_time, EVENT_CORE_RESET_LATER, later << 16 | hold_cycles)
         else:
             self.event(event_time, EVENT_CORE_RESET, after_release << 16 | hold_cycles)
@@ -326,6 +331,19 @@ class Case:
             self.epoch.clears.append((Window(time, release), release + self.timing.ready))
             self.queue_free = release + self.samples(SWEEP_CYCLES)
         self.dec_ready(time, READY_HIGH)
+
+    def cut_packet(self, time, words, hold_cycles=30):
+        """Sends a packet and resets the core once its header is taken, before any payload word. The packet has
+        no effect, and the searcher drops its payload and sends the packets queued behind it from their header."""
+        if self.queue_free > time:
+            raise model.ModelError(f"the packet cut at {time} would wait behind other words")
+        if model.packet_length(words[0]) != len(words) or len(words) < 2:
+            raise model.ModelError("only a whole packet with a payload can be cut after its header")
+        self.event(time, EVENT_CUT, hold_cycles)
+        for word in words:
+            self.event(time, EVENT_CFG, word)
+        self.core_reset(time, hold_cycles=hold_cycles, cut=True)
+        return model.words_after_reset(words, 1)
 
     def radio_reset(self, time, hold_edges=6, phases=(0, 0, 0, 0), pause=0):
         """Strobe phase k puts the first strobe after the release on radio edge k + 1. With pause the radio clock
@@ -1024,7 +1042,8 @@ def links():
     case.initial_phases = (2, 2, 2, 2)
     idle = model.Finger()
 
-    # a core reset in the middle of packets to antenna 2, whose remaining words reach the decoder first
+    # a core reset in the middle of packets to antenna 2, after which the searcher drops the rest of the packet
+    # that the reset ended
     for k in range(24):
         case.write_finger(40, 2, 128 + k, idle)
     case.core_reset(41, hold_cycles=30)
@@ -1324,6 +1343,123 @@ def build_rewrite():
     return case
 
 
+def interrupt(settings=None):
+    settings = settings or {}
+    case = Case("interrupt", 20.0, seed=131)
+    case.noise_bits = 2
+    case.initial_phases = (2, 2, 2, 2)
+    paths = {}
+    for user in range(4):
+        transmitter = case.transmitter(user, pilot=8, ack=14, symbols=((1,), (-1,), (1,), (-1,))[user])
+        for antenna in range(4):
+            paths[(antenna, user)] = case.path(antenna, transmitter, 110 + 10 * user + 3 * antenna, magnitude=30)
+    case.prepare_codes(model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+
+    def write_all(time):
+        for user in range(4):
+            threshold, setpoint = settings.get(user, (1023, 16))
+            case.write_user(time, user, True, threshold, setpoint)
+        after = 0 if time == IMMEDIATE else time
+        for (antenna, user), path in sorted(paths.items()):
+            batch = max(0, -(-(after + 200 - path.delay) // model.BATCH_SAMPLES))
+            case.write_finger(time, antenna, user, case.finger(path, 0, batch))
+
+    # users and fingers, then a FINGER packet and later a USER packet that a core reset cuts after the header;
+    # the searcher writes everything again behind each
+    write_all(0)
+    first = settings.get("first", 1100)
+    finger = case.finger(paths[(1, 2)], 0, 6)
+    case.cut_packet(first, model.finger_packet(1, 40, finger))
+    write_all(first)
+    second = settings.get("second", 2400)
+    case.cut_packet(second, model.user_packet(3, True, 1, 4095))
+    write_all(second)
+
+    # A radio reset while both lanes of antenna 0 hold fingers, from sample 4775 to 4795 of this run, and every
+    # finger written again during the sweeps.
+    case.radio_reset(4787, hold_edges=6, phases=(0, 1, 2, 3))
+    write_all(IMMEDIATE)
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_interrupt():
+    # the fingers' batches share one phase, so each reset goes into the first gap between their results
+    draft = interrupt()
+    draft.evaluate()
+    windows = [item.window for epoch in draft.results for item in epoch]
+    settings = {}
+    for key, target in (("first", 1100), ("second", 2400)):
+        time = target
+        while any(window.overlaps(Window(time - 4, time + draft.samples(30 + 80) + 4)) for window in windows):
+            time += 1
+        settings[key] = time
+
+    draft = interrupt(settings)
+    draft.evaluate()
+    results = [item for epoch in draft.results for item in epoch]
+    for user in range(4):
+        mine = [item for item in results if item.result.user == user and item.window.early > settings["second"]]
+        group0 = [item for item in mine if item.result.group == 0]
+        threshold = choose_threshold(draft, user, mine, prefer_crossing=True, fraction=0.3 + 0.15 * user)
+        settings[user] = (threshold, choose_setpoint(group0, user % 2 == 0))
+    case = interrupt(settings)
+    case.evaluate()
+    return case
+
+
+def order(settings=None):
+    settings = settings or {}
+    case = Case("order", 20.0, seed=139)
+    case.noise_bits = 0
+    case.initial_phases = (2, 2, 2, 2)
+    rising = case.transmitter(0, pilot=8, ack=16, symbols=(1,))
+    falling = case.transmitter(1, pilot=8, ack=10, symbols=(-1,))
+
+    # Without noise the two fingers of each user give the same values as those of the other user, a result that
+    # crosses the threshold alone and one that takes the sum back below it. User 0 hears the crossing one first
+    # and user 1 last, 400 samples apart. The users' delays differ by 8 samples so that their results do not
+    # reach the combiner together.
+    layout = {(0, 0): (rising, 40), (1, 0): (falling, 440), (2, 1): (rising, 448), (3, 1): (falling, 48)}
+    paths = {key: case.path(key[0], transmitter, delay, gain=(120, 0), off_weight=0)
+             for key, (transmitter, delay) in layout.items()}
+    case.prepare_codes(2 * model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+    threshold = settings.get("threshold", 1023)
+    for user in (0, 1):
+        case.write_user(0, user, True, threshold, 16)
+    for (antenna, user), path in sorted(paths.items()):
+        case.write_finger(0, antenna, user, case.finger(path, 0, 11, user=user))
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_order():
+    draft = order()
+    draft.evaluate()
+    first = {}
+    for item in draft.results[0]:
+        if item.result.group == 0:
+            first.setdefault(item.result.user, []).append(item)
+    arrivals = {user: sorted(items, key=lambda item: item.window.early) for user, items in first.items()}
+    rising, falling = (item.result.soft for item in arrivals[0])
+    if [item.result.soft for item in arrivals[1]] != [falling, rising]:
+        raise model.ModelError("the two users do not see the same results in opposite order")
+    for items in arrivals.values():
+        if items[1].window.early - items[0].window.late < 100:
+            raise model.ModelError("the arrival order of a user's two results is close to ambiguous")
+    threshold = rising // 64
+    if not (rising >= 64 * threshold > max(abs(falling), rising + falling) and falling < 0 < threshold):
+        raise model.ModelError(f"results {rising} and {falling} give no order-dependent crossing")
+    case = order({"threshold": threshold})
+    case.evaluate()
+    acks = {(item.user, item.group): item for _, item in case.expectations if item.kind == model.KIND_ACK}
+    if set(acks) != {(0, 0)} or not acks[(0, 0)].required or acks[(0, 0)].outcomes != (model.OUTCOME_ACK,):
+        raise model.ModelError(f"the model does not give one ACK for user 0 alone: {acks}")
+    return case
+
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
@@ -1335,6 +1471,8 @@ RUNS = {
     "groups": build_groups,
     "hold": build_hold,
     "rewrite": build_rewrite,
+    "interrupt": build_interrupt,
+    "order": build_order,
 }
 
 
