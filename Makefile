@@ -210,6 +210,11 @@ report-antenna:
 report-top:
 	$(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE) REPORT_IMAGE=$(CURDIR)/build/ackdet_$(REPORT_STAGE).png
 
+# cells, flops and area of each module from the synthesized netlists, and their growth to the layout
+.PHONY: module-sizes
+module-sizes:
+	$(OPENROAD) -python -no_splash -exit scripts/module_sizes.py --variant $(FLOW_VARIANT) --out doc/module_sizes.rst
+
 # floorplan targets held against the placed databases and the flow settings
 FLOORPLAN_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py
 ANTENNA_CHECKED ?= $(ANTENNA_RESULTS)/3_place.odb

@@ -173,8 +173,36 @@ chains reach the top's scan ports directly. The longest chain shifts in 1,518 x 
 Sizing
 ------
 
-``LANES`` is 2. The first synthesis and placement with two lanes gave 22,842 cells as placed per partition and
-36,284 in the top, 127,652 across all levels (run place-1). Three lanes add one lane of about 5,500 cells and one lane buffer per
-partition, so two lanes, the smaller accepted value, come nearest the planned 76,000. The count is above the plan
-because the decision queue of 128 words and the setpoint copies are held in flops, and because every flop in
-this kit carries a reset pin.
+``LANES`` is 2. The first plan was 76,000 cells as placed, 12,000 in the top and 16,000 in each partition. The
+first synthesis and placement with two lanes gave 22,842 cells as placed per partition and 36,284 in the top,
+127,652 across all levels (run place-1). Three lanes add one lane of about 5,500 cells and one lane buffer per
+partition, so two lanes, the smaller accepted value, come nearest the first plan. The signed-off layouts hold
+4 x 24,081 + 44,767 = 141,091 cells as placed (signoff-antenna-8, signoff-top-8), and the plan is now about
+141,000. Cells as placed are the standard cells of the final layout other than fill, decap, tap and antenna cells,
+so they include the tie cells, the clock tree and every buffer that placement, the clock tree and global routing
+add.
+
+The tables below are written by ``make module-sizes`` from the synthesized netlists and the stage databases. The
+synthesized netlist is flat. A flop keeps its register name behind the path of its module instance and is counted
+in that module. A gate that synthesis left unnamed is counted in the module of the named net that it drives, else
+in the module that most of its loads belong to, followed through other unnamed gates, else in that of most of its
+drivers. An enable flop is one that synthesis mapped from a register with an enable. The kit has no flop with an
+enable, so each of them has its multiplexer among the gates of its module. Area is the Liberty area at the slow
+corner, and the totals match the statistics of synthesis. Macros and partitions are left out. The growth tables
+count cells as the targets check does, from one stage database to the next, and a hold buffer is put on a scan
+shift path when the chain of hold buffers that it belongs to ends at a scan data input.
+
+.. include:: module_sizes.rst
+
+The excess of 65,091 cells over the first plan falls about equally on the two levels, 32,767 in the top and
+4 x 8,081 = 32,324 in the partitions, although the top is 3.7 times its plan and a partition 1.5 times. The
+decision queue alone synthesizes to 14,350 cells, more than the whole top was planned to hold, and 3,001 of its
+3,194 flops are enable flops. This confirms that the 128 words held in flops with an enable multiplexer on each
+are the largest single cause. The combiner's per-user registers (1,358 flops) and the four result receivers
+(1,207 flops) come next, and ``reset_control`` holds nothing but its three reset synchronizers. Of the 15,172
+cells that the top gains after synthesis, 5,289 are hold buffers on scan shift paths, 5,146 are timing-driven
+placement buffers and 4,249 are tie cells on the reset pins of flops without reset, because every flop in this
+kit carries a reset pin. About three quarters of those tie cells and half of all the top's hold buffers serve the
+decision queue's flops. In the partition the two finger lanes (``finger_lane`` with its ``lane_context``,
+``lane_despread`` and ``lane_post``) synthesize to 13,118 of the 20,880 cells, and placement buffers and the clock
+tree make up most of the 3,201 cells added after synthesis.

@@ -71,7 +71,7 @@ def main():
     args = parser.parse_args()
     verdict = Verdict()
 
-    # cells as placed, a recorded figure against the plan
+    # cells as placed, a recorded figure against the first plan
     planned = PARTITIONS * PLANNED_PARTITION_CELLS + PLANNED_TOP_CELLS
     try:
         partition = placed_cells(args.partition_odb)
@@ -81,7 +81,8 @@ def main():
     else:
         total = PARTITIONS * partition + top
         print(f"RECORD cells: {PARTITIONS} x {partition:,} in the partition + {top:,} in the top = {total:,} placed, "
-              f"{total - planned:+,} ({100.0 * (total - planned) / planned:+.1f}%) against the planned {planned:,} "
+              f"{total - planned:+,} ({100.0 * (total - planned) / planned:+.1f}%) "
+              f"against the first plan of {planned:,} "
               f"(partition {partition - PLANNED_PARTITION_CELLS:+,}, top {top - PLANNED_TOP_CELLS:+,}); "
               "recorded, not judged")
 

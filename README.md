@@ -37,7 +37,7 @@ the signed-off layout stays the flow's own.
 | fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
 | lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
 | partition utilization | 52% | 52.0% as placed | place-2 |
-| cells as placed | about 76,000 | 4 x 24,081 + 44,767 = 141,091 with `LANES` = 2, before the clock tree | make check-targets on signoff-top-8 and signoff-antenna-8 |
+| cells as placed | about 141,000 (first plan 76,000) | 4 x 24,081 + 44,767 = 141,091 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers | make check-targets on signoff-top-8 and signoff-antenna-8 |
 | SRAMs | 14 | 14 | route-top-1 |
 | channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
 | keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
