@@ -284,5 +284,7 @@ Sizing
 ------
 
 The partition parameter ``LANES`` (2 or 3) sets the number of finger lanes and lane buffers. It is set once,
-after the first synthesis, to the value whose placed cell count across all levels comes nearest 76,000, and
-stays the module's default because a hardened block takes no parameter override.
+after the first synthesis, to the value whose placed cell count across all levels comes nearest the first plan
+of 76,000, and stays the module's default because a hardened block takes no parameter override. Two lanes came
+nearest, and the planned size is corrected to about 141,000 cells as placed with 14 SRAMs, as the sizing section of
+the floorplan chapter accounts for by module.
