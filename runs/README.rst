@@ -281,7 +281,7 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.081 (signoff)
      - 0
      - 0 (kit deck)
-     - 24,081 (before the tree)
+     - 24,081 (final layout)
      - 1,368,954 (die)
    * - signoff-top-6
      - 299dbe5
@@ -292,7 +292,7 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.155 (signoff)
      - 0
      - 0 (kit deck, no extra rules)
-     - 44,422 (before the tree)
+     - 44,422 (final layout)
      - 7,946,000 (die)
    * - eco-3
      - 299dbe5
@@ -314,7 +314,7 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.153 (signoff)
      - 0
      - 0 (kit deck, no extra rules)
-     - 44,767 (before the tree)
+     - 44,767 (final layout)
      - 7,946,000 (die)
    * - clean-3
      - 9dd8784
@@ -358,7 +358,7 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.153 (sign-off parasitics, before the round)
      - 0
      - 0 (router)
-     - 44,767 (before the tree)
+     - 44,767 (final layout)
      - 7,946,000 (die)
    * - eco-4 sign-off
      - b36aeff
@@ -369,7 +369,7 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.167 (signoff)
      - 0
      - 0 (kit deck)
-     - 44,767 (before the tree)
+     - 44,767 (final layout)
      - 7,946,000 (die)
    * - eco-5
      - ab365d8
@@ -380,5 +380,16 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.167 (signoff)
      - 0
      - 0 (kit deck)
-     - 44,767 (before the tree)
+     - 44,767 (final layout)
+     - 7,946,000 (die)
+   * - eco-6
+     - 684279d
+     - ``ackdet``
+     - ECO round with hold repair forced (margin 0.25 ns: 4,548 hold buffers on routed nets), routed, sign-off passes every check but the record against the flow's layout
+     - +0.507 (signoff)
+     - 0.00
+     - +0.201 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 49,315 (final layout)
      - 7,946,000 (die)

@@ -133,7 +133,7 @@ The budget table's after column was written from these results; the worst flat s
 now 4.625 ns (``res_valid`` from ``u_antenna1``), and the partition alone keeps at least 0.947 ns through every
 port against the revised budgets (``scan_out`` in functional mode; 4.444 ns or more through the link ports). Scan shift passed through all 24 chains (and its cut chain failed), the
 floorplan checks passed, the four-state simulation passed (and its undriven resets failed), and the cells as
-placed, before the tree, were 4 x 24,081 + 44,767 = 141,091. Static drop across both levels: 0.082% on VDD,
+placed in the final layouts, clock tree and buffers included, were 4 x 24,081 + 44,767 = 141,091. Static drop across both levels: 0.082% on VDD,
 0.495% on VSS, against 3%.
 
 The layout pictures (``runs/ackdet_route.png``, ``runs/ackdet_antenna_route.png``) and the top's clock tree

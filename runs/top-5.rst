@@ -116,8 +116,8 @@ The setup miss of -0.222 ns that flat timing found on signoff-top-3 is gone. The
 one net left out) failed as it must. The budget table's before column was written again from these results. The
 scan shift passed through all 4 partition chains and all 20 chains of the top (17,932 scan flops), and its cut
 chain failed. The floorplan checks passed, and the cells as placed were recorded: 4 x 24,124 in the partition and
-44,432 in the top, 140,928 in all against the planned 76,000 (before the tree; the sign-off counts above include
-it). Static drop adds up to 0.081% on VDD and 0.468% on VSS across both levels, against 3%.
+44,432 in the top, 140,928 in all against the planned 76,000 (counted on the final layouts, clock tree and
+buffers included). Static drop adds up to 0.081% on VDD and 0.468% on VSS across both levels, against 3%.
 
 Hand-off views
 --------------
