@@ -391,5 +391,5 @@ decap and antenna cells. A record of each run that decided something is beside t
      - +0.201 (signoff)
      - 0
      - 0 (kit deck)
-     - 49,315 (final layout)
+     - 44,767 + 4,548 hold buffers
      - 7,946,000 (die)
