@@ -34,6 +34,15 @@ worst path of signoff-top-7 (``g_link[0].u_result_receiver.count[0]`` to ``u_com
 +0.692 ns at sign-off, +0.529 ns in flat timing, and +0.692 ns again when flat timing reads revision 0.1.3
 (run record flat-liberty). Chip-level timing with revision 0.1.4 should expect the flat figures.
 
+Flat timing reads the top's constraints as sign-off's timer held them for each mode and corner, in place of the
+mode's SDC. Every port delay therefore counts from the register that sign-off chose near the mean clock arrival of
+the top's own registers. Measured over the flat design, that mean would also include the partitions' registers and
+the SRAMs and fall by about 0.14 ns at the slow corner, and every core port would read that much off sign-off (run record
+flat-ports). The worst setup and hold slack of each top port is written beside the paths. On paths that stay
+inside the top, these slacks are within 5 ps of sign-off or below it. Hold on a path between a scan port and a
+partition reads up to 0.11 ns better in flat timing, because sign-off times that path against the partition's
+Liberty view.
+
 Placement at the chip level
 ---------------------------
 

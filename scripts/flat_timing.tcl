@@ -87,16 +87,37 @@ if {[catch {flat_spef::stitch $top_spef $partition_spef $instances $run.boundary
 }
 puts "flat $mode $corner: $stitched nets across partition pins, joined in $run.boundary.spef"
 
-proc read_parasitics {} {
-    log_begin $::run.spef.log
-    read_or_fail read_spef $::top_spef
-    foreach instance $::instances {
-        read_or_fail read_spef $::partition_spef -path $instance
-    }
-    read_or_fail read_spef $::run.boundary.spef
-    log_end
+# constraints of the top, as sign-off read them
+# Port delays count from the register nearest the mean clock arrival. Linked flat, that mean would also take in the
+# partitions' registers and the SRAMs, which are clocked earlier, so the top's constraints are read as sign-off's
+# timer held them at this corner, with the reference registers that it chose on the top alone. Their exceptions are
+# those of the mode's SDC, where each has its reason. The file is written in ns, fF and kohm, and this session counts
+# capacitance in the Liberty's pF.
+set top_sdc [setting FLAT_TOP_SDC build/signoff/ackdet/timing/$mode/$cell_corner/effective.sdc]
+set units {}
+foreach quantity {time capacitance resistance} {
+    lappend units -$quantity [sta::unit_scale_abbrev_suffix $quantity]
 }
-read_parasitics
+set_cmd_units -time ns -capacitance fF -resistance kohm
+read_or_fail read_sdc $top_sdc
+set_cmd_units {*}$units
+set ::flat_mode $mode
+read_or_fail read_sdc flow/ackdet/flat.sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The parasitics are read once, after every set_load. A file read twice with no timing between had its networks
+# added to the first ones, which doubled their wire capacitance.
+log_begin $run.spef.log
+read_or_fail read_spef $top_spef
+foreach instance $instances {
+    read_or_fail read_spef $partition_spef -path $instance
+}
+read_or_fail read_spef $run.boundary.spef
+log_end
 
 # Antenna diodes are physical cells that the netlists leave out, so the SPEF names their pins in vain.
 set file [open $run.spef.log]
@@ -120,18 +141,6 @@ if {[llength $missing]} {
 if {[dict size $diodes]} {
     puts "flat $mode $corner: note: [dict size $diodes] antenna diodes are in the parasitics but not in the netlists, so their pin capacitance is left out"
 }
-
-# constraints of the top, with the tree built
-set ::clock_tree_built 1
-read_or_fail read_sdc flow/ackdet/$mode.sdc
-read_or_fail read_sdc flow/ackdet/flat.sdc
-set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-# set_load in the SDC is timed wrongly until the parasitics are read again
-read_parasitics
 
 # every driver with a load annotated
 sta::redirect_string_begin
@@ -221,6 +230,7 @@ proc clock_pin {pin} {
 set file [open $run.tsv w]
 puts $file "# flat timing of $top_netlist with $partition_netlist, mode $mode, corner $corner, parasitics $top_spef and $partition_spef"
 puts $file "# [join $summary {, }]"
+puts $file "# constraints $top_sdc and flow/ackdet/flat.sdc"
 puts $file "instance\tport\tdirection\tsetup_ns\thold_ns"
 set rows 0
 foreach instance $instances {
@@ -235,3 +245,43 @@ foreach instance $instances {
 }
 close $file
 puts "flat $mode $corner: $rows partition pins written to $run.tsv"
+
+# worst slack of each top port
+# Only paths that start at an input or end at an output count. The timer warns once for each search that the two
+# clocks share no period, which the crossings' bounds already allow for.
+proc port_slack {port direction delay} {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+}
+
+suppress_msg 1010
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set file [open $run.ports.tsv w]
+puts $file "# flat timing of $top_netlist with $partition_netlist, mode $mode, corner $corner, parasitics $top_spef and $partition_spef"
+puts $file "# [join $summary {, }]"
+puts $file "# constraints $top_sdc and flow/ackdet/flat.sdc"
+puts $file "port\tdirection\tsetup_ns\thold_ns"
+set rows 0
+foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || [get_full_name $port] in $clock_ports} {
+        continue
+    }
+    puts $file "[get_full_name $port]\t$direction\t[port_slack $port $direction max]\t[port_slack $port $direction min]"
+    incr rows
+}
+close $file
+unsuppress_msg 1010
+puts "flat $mode $corner: $rows top ports written to $run.ports.tsv"
