@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own
 hazards. Each finding below has a failing case, and the plan was changed as the fix column says. A second set of
-cases, found later by reading the plan against the requirements, is entered in the same way (S1 to S6).
+cases, found later by reading the plan against the requirements, is entered in the same way (S1 to S7).
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,16 @@ cases, found later by reading the plan against the requirements, is entered in t
      - The rule and its consequence are stated in the specification and the interface chapter, and the model
        requires a decision whenever some result crosses in every arrival order that the windows allow.
      - bench run ``order``
+   * - S7
+     - The port budgets count from the clock at the port registers, but the plan leaves the clock tree's
+       insertion delay of about 4 ns at the top out of them. If the tree clocked a port register late, an output
+       would launch late and an input would be captured late against the outside clock, and the 4.3 ns decision
+       budget would not hold.
+     - moderate
+     - None needed beyond the plan's clocking. Every port delay counts from the register nearest the mean clock
+       arrival of the level's own registers, and a port register more than 0.45 ns after the mean gets a buffer
+       of its own from an early tree net, so the port registers lie within the limit of the port skew check at
+       both levels.
+     - signoff-top-8: port-register skew 0.138 ns, decision outputs +2.713 ns setup and +0.195 ns hold,
+       ``dec_ready`` +0.755 ns and +0.251 ns, at a clock latency of 3.97 ns; signoff-antenna-8: port-register
+       skew 0.030 ns
