@@ -219,8 +219,8 @@ Known weaknesses
   about 117 samples after their burst.
 - The hold allowance of 316 cycles is derived here, not stated in the specification. The longest hold measured is
   150 cycles.
-- The latency check is not part of the sign-off bench, so ``signoff`` neither runs it nor sees its figure. The
-  netlist runs of ``tests/latency/run.sh`` need the built netlists and are not part of CI.
+- The latency check is not part of the sign-off bench, so ``signoff`` neither runs it nor sees its figure.
+  ``make signoff`` runs it on the netlists after the sign-off runs, and CI runs it on the RTL only.
 - The latency check judges only results that meet no other request, about a fifth of all results. A result that
   waits behind another request is not held to any bound.
 - ``interrupt`` places its radio reset at a sample at which a monitor outside the bench saw both lanes of every
@@ -255,18 +255,20 @@ top or of the partition in place of its RTL, with cell models from the kit's Lib
    * - RTL, all twelve runs
      - 7,218 in eleven runs (``links`` sends no result)
      - 6 cycles in every run
-   * - top synthesized and final netlists, partition RTL, the first ten runs
-     - 7,213 in nine runs
+   * - synthesized netlists of both levels, all twelve runs
+     - 7,218 in eleven runs
      - 6 cycles in every run
-   * - partition synthesized and final netlists, top RTL, the first ten runs
-     - 7,213 in nine runs
+   * - final netlists of both levels, all twelve runs
+     - 7,218 in eleven runs
      - 6 cycles in every run
 
 Its ``--bad`` mode patches a copy of the RTL so that the memories are written one cycle after the write register
 (``tests/latency/delay_write.patch``) and runs ``resets``, which must then fail on the latency check itself
 (``BENCH FAIL result latency: result of user 4 from antenna 0 launched at core edge 5823 is written 7 cycles
 later, above 6``). The check runs outside the sign-off bench, whose runs may not reach inside the design and
-whose gate-level runs rename every instance and net of the netlist. CI runs both modes on the RTL.
+whose gate-level runs rename every instance and net of the netlist. CI runs both modes on the RTL, and
+``make latency``, which ``make signoff`` runs, adds the synthesized and the final netlists of both levels. The table
+gives ``make latency`` on the layouts of signoff-top-8 and signoff-antenna-8.
 
 ``tests/four_state/run.sh`` simulates the RTL in Icarus with four-state values and fails when ``cfg_ready`` or
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves
