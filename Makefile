@@ -210,6 +210,17 @@ report-antenna:
 report-top:
 	$(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE) REPORT_IMAGE=$(CURDIR)/build/ackdet_$(REPORT_STAGE).png
 
+# pictures of the final layouts for runs/, small enough to commit
+PICTURES ?= $(CURDIR)/build/pictures
+.PHONY: pictures
+pictures: $(TOP_RESULTS)/6_final.gds $(ANTENNA_RESULTS)/6_final.gds
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen $(ANTENNA) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/pictures.tcl RUN_LOG_NAME_STEM=pictures \
+		PICTURE_DIR=$(PICTURES) PICTURE_WIDTH=500
+	QT_QPA_PLATFORM=offscreen $(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/pictures.tcl RUN_LOG_NAME_STEM=pictures \
+		PICTURE_DIR=$(PICTURES) PICTURE_WIDTH=500 PICTURE_CLOCK=1
+	@test -s $(PICTURES)/ackdet_route.png && test -s $(PICTURES)/ackdet_clock_tree.png && test -s $(PICTURES)/ackdet_antenna_route.png
+
 # cells, flops and area of each module from the synthesized netlists, and their growth to the layout
 .PHONY: module-sizes
 module-sizes:
