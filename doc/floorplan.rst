@@ -167,8 +167,8 @@ Test
 
 Scan flops replace every flop but the synchronizer stages, which stay off the chains. Each chain holds one clock
 domain. A partition has four chains: chain 0 holds its 424 radio-domain flops and chains 1 to 3 its 2,495 core-domain
-flops (831, 832 and 832). The top's own 6,071 flops form chains 16 to 19 (1,517 or 1,518 each), and the partitions'
-chains reach the top's scan ports directly. The longest chain shifts in 1,518 x 40 ns = 61 us at 25 MHz.
+flops (831, 832 and 832). The top's own 6,256 flops form chains 16 to 19 (1,564 each), and the partitions'
+chains reach the top's scan ports directly. The longest chain shifts in 1,564 x 40 ns = 62.6 us at 25 MHz (chain lengths from the scan shift of release-1).
 
 Sizing
 ------

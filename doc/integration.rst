@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-The block is delivered as one hardened macro, ``ackdet``, with its GDS, LEF abstract, Liberty views for the slow,
-typical and fast corners, the gate netlist, SPEF and the SDC of each mode. The four antenna partitions are merged
-into its GDS, and the netlist instantiates them as ``ackdet_antenna``, whose own views come with it.
-``make handoff`` writes these views under ``build/handoff``:
+The block is delivered as one hardened macro, ``ackdet``, 2,198.88 x 3,613.68 um, with its GDS, LEF abstract,
+Liberty views for the slow, typical and fast corners, the gate netlist, SPEF and the SDC of each mode. The four
+antenna partitions are merged into its GDS, and the netlist instantiates them as ``ackdet_antenna``, whose own views
+come with it. ``make handoff`` writes these views under ``build/handoff`` from the last ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -15,70 +15,224 @@ into its GDS, and the netlist instantiates them as ``ackdet_antenna``, whose own
      - ``ackdet.gds``, ``ackdet.lef``, ``ackdet.v``, ``ackdet_{slow,typ,fast}.lib``, ``ackdet_{slow,typ,fast}.spef``,
        ``ackdet_func.sdc``, ``ackdet_shift.sdc``
    * - ``ackdet_antenna/``
-     - the same set for the partition
+     - the same set for the partition, 1,638.72 x 835.38 um
    * - ``flat_timing/``
-     - the flat timing paths and the worst slack at every partition pin, for each mode and corner
+     - for each mode and corner, the worst paths across both levels (``MODE_CORNER.paths.rpt``), the worst slack at
+       every partition pin of every instance (``MODE_CORNER.tsv``) and at every top port (``MODE_CORNER.ports.tsv``)
    * - top level
-     - ``budget.rst``, the partition budget table
+     - ``budget.rst``, the partition budget table before and after its revision
 
 The SDC files are written by the timer with the port budgets' reference registers resolved, so they need no other
-file. The views are written in one session for each corner, because a view written with several corners loaded
-carries the slow clock-to-output at the fast corner. The Liberty views are timing models of the block's ports for
-chip-level timing. The flat timing reports come from the last ``make signoff``, which must be run before ``make
-handoff``.
+file. The Liberty views are timing models of the ports for chip-level timing, each written in a session with only
+its own corner loaded, because a view written with several corners loaded carries the slow clock-to-output at the
+fast corner. A timer session with ``ackdet.v``, the partition's Liberty view, the block's SPEF and SDC and the kit's
+cells and SRAMs gives the block's sign-off slack within 7 ps, and the partition's own views give its slack within
+17 ps (run record release-1).
+
+Cell library
+------------
 
 The flow and the views time the standard cells with the Liberty files of the flow's platform, revision 0.1.3 of
-the kit's cell library. Flat timing reads the kit's own files, revision 0.1.4, which give each input pin a range
-of capacitance and time the maximum of it. On the top's weakly driven paths this reads up to 0.16 ns slower: the
-worst path of signoff-top-7 (``g_link[0].u_result_receiver.count[0]`` to ``u_combiner.s1_soft_ack[11]``) has
-+0.692 ns at sign-off, +0.529 ns in flat timing, and +0.692 ns again when flat timing reads revision 0.1.3
-(run record flat-liberty). Chip-level timing with revision 0.1.4 should expect the flat figures.
+the kit's cell library. Flat timing reads the kit's own files, revision 0.1.4, which give each input pin a range of
+capacitance and time the maximum of it. On the top's weakly driven paths this reads up to 0.16 ns slower. The worst
+path (``g_link[0].u_result_receiver.count[0]`` to ``u_combiner.s1_soft_ack[11]``) has +0.692 ns at sign-off, +0.529
+ns in flat timing, and +0.692 ns again when flat timing reads revision 0.1.3 (run record flat-liberty). Chip-level
+timing with revision 0.1.4 should expect the flat figures.
 
-Flat timing reads the top's constraints as sign-off's timer held them for each mode and corner, in place of the
-mode's SDC. Every port delay therefore counts from the register that sign-off chose near the mean clock arrival of
-the top's own registers. Measured over the flat design, that mean would also include the partitions' registers and
-the SRAMs and fall by about 0.14 ns at the slow corner, and every core port would read that much off sign-off (run record
-flat-ports). The worst setup and hold slack of each top port is written beside the paths. On paths that stay
-inside the top, these slacks are within 5 ps of sign-off or below it. Hold on a path between a scan port and a
-partition reads up to 0.11 ns better in flat timing, because sign-off times that path against the partition's
-Liberty view.
+Placement and supply
+--------------------
 
-Placement at the chip level
----------------------------
+The block is placed in R0 with its west edge toward the radio interface, its south edge toward the searcher and its
+east edge toward the MAC. The chip's PLL keep-out must coincide with the block's north-east corner, 439.78 x 903.42
+um (a fifth of the width by a quarter of the height), which holds no cell, macro or wire of the block. The LEF
+abstract draws it as an obstruction on every layer.
 
-The block is placed in R0 with its west edge toward the radio interface, its south edge toward the searcher and
-its east edge toward the MAC. The chip's PLL keep-out must coincide with the block's empty north-east corner (a
-fifth of the width by a quarter of the height), which holds no cell, macro or wire of the block on any layer.
-Supply enters on TopMetal2, which the block uses across its whole area. The chip grid must meet the block's
-TopMetal2 straps, and the static drop at the block's TopMetal2 pins must be counted against the chip's own budget,
-since the block uses 3% of the supply inside (2% in a partition and 1% in its top grid).
+Supply enters on TopMetal2, whose straps run across the whole block and are its ``VDD`` and ``VSS`` pins. The chip
+grid must meet those straps. The block's static drop is budgeted at 3% of the supply inside its pins, 2% in a
+partition and 1% in the top grid, and the chip's own drop to the TopMetal2 pins comes on top. With ideal supplies at
+the pins, sign-off measured 0.458% in the top and 0.037% in a partition (release-1).
+
+Pins
+----
+
+Every pin is on the edge and layer below. Inputs are characterized for a sg13g2_buf_4 driver and outputs for a load
+of 10 fF. Delays are given against the clock at the block's port registers, with a minimum of 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Clock
+     - Delay, functional mode
+     - Delay, shift mode
+   * - ``sample0_data`` to ``sample3_data``, ``sample0_strobe`` to ``sample3_strobe`` (in)
+     - west, each level with its partition
+     - Metal3
+     - ``radio_clk``
+     - input 45 ns
+     - input 10 ns
+   * - ``radio_clk``, ``radio_rst_n`` (in)
+     - west, at the middle
+     - Metal3
+     - clock, asynchronous reset
+     -
+     -
+   * - ``core_clk``, ``core_rst_n`` (in)
+     - south
+     - Metal2
+     - clock, asynchronous reset
+     -
+     -
+   * - ``cfg_data``, ``cfg_valid`` (in)
+     - south
+     - Metal2
+     - ``core_clk``
+     - input 3.5 ns
+     - input 10 ns
+   * - ``cfg_ready`` (out)
+     - south
+     - Metal2
+     - ``core_clk``
+     - output 3.5 ns
+     - output 10 ns
+   * - ``scan_en``, ``test_mode`` (in)
+     - south
+     - Metal2
+     - static
+     - held at 0
+     - held at 1
+   * - ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - ``radio_clk`` for chains 0, 4, 8 and 12, else ``core_clk``
+     - input and output 3.5 ns
+     - input and output 10 ns
+   * - ``dec_data``, ``dec_valid`` (out)
+     - east, below the keep-out
+     - Metal3
+     - ``core_clk``
+     - output 4.3 ns
+     - output 10 ns
+   * - ``dec_ready`` (in)
+     - east, below the keep-out
+     - Metal3
+     - ``core_clk``
+     - input 4.3 ns
+     - input 10 ns
+   * - ``VDD``, ``VSS``
+     - whole block
+     - TopMetal2
+     - supply
+     -
+     -
+
+``cfg_ready``, ``dec_data`` and ``dec_valid`` come straight from registers, and ``dec_ready``, ``cfg_valid`` and
+``cfg_data`` go straight into registers, so no combinational path crosses the block. The partition's pins, edges
+and budgets are in the interface chapter and the partition budget section of the floorplan chapter.
 
 Clocks and resets
 -----------------
 
-``core_clk`` must be 115 MHz or slower and ``radio_clk`` 9.8304 MHz, with no phase relation between them. Both
-resets are asynchronous and active low, and each may be asserted alone. After a reset of either domain the block
-clears every finger and user, drops its pending decisions, and holds ``cfg_ready`` low until its clearing sweeps
-end. The searcher must then write every user and finger again. Sample time restarts only with ``radio_rst_n``, so
-finger start times written after a core reset alone refer to the running sample count.
+.. list-table::
+   :header-rows: 1
 
-A reset also ends any configuration packet in progress. The block cannot tell a payload word from a header, so
-the searcher must drop the words of an interrupted packet that were not yet taken and offer a header as its first
-word after the reset.
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - ``core_clk``
+     - 8.695 ns (115 MHz) or slower
+     - 40 ns
+   * - ``radio_clk``
+     - 101.725 ns (9.8304 MHz), no phase relation to ``core_clk``
+     - 40 ns
 
-Ports and timing
-----------------
+Both resets are asynchronous and active low, and each may be asserted alone. The block synchronizes each
+internally. After a reset of either domain the block clears every finger and user, drops its pending decisions, and
+must be configured again. Sample time restarts only with ``radio_rst_n``, so finger start times written after a core
+reset alone refer to the running sample count.
 
-The port budgets at the block boundary are those of the timing targets in the specification: samples 45 ns on
-``radio_clk``, configuration 3.5 ns and decisions 4.3 ns on ``core_clk``, scan ports 10 ns in shift. Inputs are
-characterized for a sg13g2_buf_4 driver and outputs for 10 fF. ``cfg_ready`` and ``dec_data``, ``dec_valid`` come
-straight from registers, and ``dec_ready`` and ``cfg_valid``, ``cfg_data`` go straight into registers, so no
-combinational path crosses the block.
+.. list-table::
+   :header-rows: 1
+
+   * - After the release of
+     - First cycle and what follows
+   * - ``core_rst_n`` alone
+     - ``cfg_ready`` and ``dec_valid`` are low. ``cfg_ready`` rises after the top's clearing sweep of 64 cycles, and
+       FINGER packets then wait until each partition has ended its own sweep of 512 cycles and returned its credits.
+       Samples keep their sample time.
+   * - ``radio_rst_n``, alone or with ``core_rst_n``
+     - As for a core reset, and sample time restarts at 0. Each partition discards samples until its core side has
+       ended its sweep.
+
+A reset also ends any configuration packet in progress. The block cannot tell a payload word from a header, so the
+searcher must drop the words of an interrupted packet that were not yet taken and offer a header as its first word
+after the reset. The interrupted packet has no effect.
 
 Test
 ----
 
-``test_mode`` must be 1 through every scan operation and ``scan_en`` 1 while shifting. With ``test_mode`` at 1 the
-block's internal resets follow the reset pins directly, which the tester must hold high while shifting. The 20
-chains are described in the test section of the floorplan chapter, each in one clock domain. The BIST ports of the SRAMs are
-tied inactive and are not brought out.
+``test_mode`` must be 1 through every scan operation and ``scan_en`` 1 while shifting, and both must be 0 in
+functional operation. With ``test_mode`` at 1 the block's internal resets follow the reset pins directly, which the
+tester must hold high while shifting. Each chain holds one clock domain, and the synchronizer stages are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Length (flops)
+   * - 0, 4, 8, 12
+     - ``u_antenna0`` to ``u_antenna3``, chain 0 of each
+     - ``radio_clk``
+     - 424
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``u_antenna0`` to ``u_antenna3``, chains 1 to 3 of each
+     - ``core_clk``
+     - 831, 832, 832
+   * - 16 to 19
+     - top
+     - ``core_clk``
+     - 1,564
+
+The longest chain shifts in 1,564 x 40 ns = 62.6 us at 25 MHz. The BIST ports of the SRAMs are tied inactive and are
+not brought out.
+
+Partition budget and flat timing
+--------------------------------
+
+The partition is timed alone against one budget for all four instances, revised once from flat timing of both levels
+with all four instances. The budget section of the floorplan chapter gives both versions, and ``budget.rst`` the
+flat slack through every partition pin of every instance before and after the revision.
+
+Flat timing reads the top's constraints as sign-off's timer held them for each mode and corner, in place of the
+mode's SDC. Every port delay therefore counts from the register that sign-off chose near the mean clock arrival of
+the top's own registers. Measured over the flat design, that mean would also include the partitions' registers and
+the SRAMs and fall by about 0.14 ns at the slow corner, and every core port would read that much off sign-off (run
+record flat-ports). On paths that stay inside the top, the port slacks of flat timing are within 5 ps of sign-off or
+below it.
+
+Known limits
+------------
+
+- Hold on a path between a top scan port and a partition reads up to 0.11 ns better in flat timing than at sign-off,
+  because sign-off times that path against the partition's Liberty view, whose hold constraints at the pins are
+  scalar (run record flat-ports). The worst hold slack of any such path is +0.149 ns in flat timing.
+- The partition budget was revised from flat results whose port delays counted from a reference register about
+  0.14 ns earlier than sign-off's. With the reference corrected, the rule of the revision would give about 5.8 ns
+  for the functional ``scan_in`` budget (5.6 ns is used), 12.3 ns for the shift inputs (12.1 ns) and 46.8 ns for the
+  samples (47.1 ns). These are estimates from the present layouts, which pass with every budget as it stands.
+- The hand-off SDC of each mode counts every port delay from one register, chosen in the flow's session, while
+  sign-off chooses it again at each corner from its extracted parasitics. A timer session on the views therefore
+  reads up to 17 ps more slack than sign-off (the partition's functional setup, +0.9735 ns against +0.9570 ns) and
+  up to 7 ps at the block (release-1). With sign-off's own constraints of the corner, the same views give sign-off's
+  figures.
+- Power (200.05 mW for the top with its four partitions, release-1) is computed at the typical corner from the
+  activity of the bench's workload run, and the static drop with ideal supplies at the block's pins, so both are
+  estimates for the chip's own analysis.
+- The result latency of six cycles is measured by the project's own monitor on the RTL and on both levels'
+  netlists, without logic delays, and only for results that meet no other request in the combiner.
+- The testbench's own weaknesses, which cases it cannot observe, and the surviving mutants with their reasons are
+  listed in the verification chapter.

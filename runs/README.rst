@@ -393,3 +393,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck)
      - 44,767 + 4,548 hold buffers
      - 7,946,000 (die)
+   * - release-1
+     - 1021a13 (``v1.0``)
+     - ``ackdet_antenna``
+     - clean checkout to GDS and views by ``make -j2 signoff``, SIGNOFF PASS (28 checks) and under ``--release`` (29 checks)
+     - +0.957 (signoff)
+     - 0.00
+     - +0.081 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 24,081 (final layout)
+     - 1,368,954 (die)
+   * - release-1
+     - 1021a13 (``v1.0``)
+     - ``ackdet``
+     - clean checkout to GDS by ``make -j2 signoff``, SIGNOFF PASS (29 checks) and under ``--release`` (30 checks), project scripts pass, views written and read back
+     - +0.692 (signoff)
+     - 0.00
+     - +0.153 (signoff)
+     - 0
+     - 0 (kit deck)
+     - 44,767 (final layout)
+     - 7,946,049 (die)

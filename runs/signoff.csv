@@ -10,7 +10,7 @@ ackdet,exceptions,10
 ackdet,hold_slack_ns,0.152949
 ackdet,max_delays_ns,8.695
 ackdet,period_ns,8.695
-ackdet,power_mw,200.055
+ackdet,power_mw,200.046
 ackdet,setup_slack_ns,0.691819
 ackdet,synth_cells,29595
 ackdet,timed_endpoints,27877

@@ -9,45 +9,76 @@ power-control decision per user every 1.25 ms.
 
 ![the routed top level](runs/ackdet_route.png)
 
-**Status: both levels signed off at full size, with the revised partition budgets.** The partition ends in
-SIGNOFF PASS (signoff-antenna-8, setup +0.957 ns, hold +0.081 ns) and so does the top's whole run (signoff-top-8,
-setup +0.692 ns, hold +0.153 ns), each at the worst corner of both modes, with the ten bench runs on RTL and on
-both netlists. The layouts were built by `make -j2 signoff` and `make top` from an empty build folder. Flat timing
-across both levels and all four partition instances meets setup by 0.529 ns and hold by 0.075 ns; it reads the
-kit's newer cell Liberty and is therefore up to 0.16 ns more pessimistic than sign-off on the top's weakly driven
-paths (record flat-liberty). The partition budgets were revised once from flat timing, and `doc/budget.rst` gives
-both versions with the derivation. A second checkout of the same sources in another folder builds databases equal
-byte for byte to these, from synthesis to the final layout of both levels (all but the top's global-route database,
-whose detailed route is equal all the same), and its own `make -j2 signoff` passes at both levels, the record
-check against `runs/signoff.csv` included (run clean-3, record signoff-7). The list of open items
-(`signoff/pending`) is empty. Three of the eleven surviving mutants are proved equivalent (`make proofs`) and the
-others are argued unobservable or unreachable in `doc/verification.rst`. An ECO round on the routed top
-(`make eco-top`) routes, finishes and signs off, with no edit (run eco-4) and with eight resized cells (eco-5);
-the signed-off layout stays the flow's own.
+**Status: release 1.0, signed off at both levels from a clean checkout.** Commit 1021a13 (tag `v1.0`), cloned
+into an empty folder, was built to GDS by `make -j2 signoff` and ends in SIGNOFF PASS at both levels and under
+`signoff run --release` at both levels (run release-1): the partition with setup +0.957 ns and hold +0.081 ns, the
+top with setup +0.692 ns and hold +0.153 ns, each at the worst corner of both modes, with the twelve bench runs on
+RTL and on both netlists. The outline goals of the limits pass. Flat timing across both levels and all four
+partition instances meets setup by 0.529 ns and hold by 0.075 ns. The project's own scripts pass, and
+`runs/signoff.csv` was recorded from that build. The list of open items (`signoff/pending`) is empty.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns (115 MHz) | setup +0.957 ns, hold +0.081 ns, both modes, every corner | signoff-antenna-8 |
-| core clock, top | 8.695 ns (115 MHz) | setup +0.692 ns, hold +0.153 ns, both modes, every corner | signoff-top-8 |
-| port-register clock skew, top | within 0.5 ns of the mean | 0.138 ns | signoff-top-8 |
-| flat timing, both levels, four instances | no negative slack | setup +0.529 ns (func, slow), hold +0.075 ns (fast) | make flat-timing on signoff-top-8 and signoff-antenna-8 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +0.957 ns, hold +0.081 ns, both modes, every corner | release-1 |
+| core clock, top | 8.695 ns (115 MHz) | setup +0.692 ns, hold +0.153 ns, both modes, every corner | release-1 |
+| port-register clock skew, top | within 0.5 ns of the mean | 0.138 ns | release-1 |
+| flat timing, both levels, four instances | no negative slack | setup +0.529 ns (func, slow), hold +0.075 ns (fast) | make flat-timing in release-1 |
+| result latency without contention | within 6 cycles | 6 cycles for every result that met no other request, on RTL and on the synthesized and final netlists of both levels | make latency in release-1 |
 | placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
-| fingers carried in the workload | 1,024 | 1,024 | bench `test=workload` |
-| lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload` |
-| partition utilization | 52% | 52.0% as placed | place-2 |
-| cells as placed | about 141,000 (first plan 76,000) | 4 x 24,081 + 44,767 = 141,091 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers | make check-targets on signoff-top-8 and signoff-antenna-8 |
-| SRAMs | 14 | 14 | route-top-1 |
-| channels between partitions | at most 30 um | 19.74 to 20.16 um | place-2 |
-| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | place-2 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.037%, top 0.458% | signoff-antenna-8, signoff-top-8 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 26 and 18 | signoff-antenna-8, signoff-top-8 |
-| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | signoff-antenna-8, signoff-top-8 |
+| fingers carried in the workload | 1,024 | 1,024 | bench `test=workload`, release-1 |
+| lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload`, release-1 |
+| partition utilization | 52% | 52.0% as placed | make check-floorplan in release-1 |
+| cells as placed | about 141,000 (first plan 76,000) | 4 x 24,081 + 44,767 = 141,091 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers | make check-targets in release-1 |
+| outline | at most 1,369,000 um2 (partition), 7,947,000 um2 (top) | 1,368,954 um2, 7,946,049 um2 | release-1 |
+| SRAMs | 14 | 14 | release-1 (hand-off GDS read back) |
+| channels between partitions | at most 30 um | 19.74 to 20.16 um | make check-floorplan in release-1 |
+| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | make check-floorplan in release-1 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.037%, top 0.458%, 0.495% together | release-1 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 26 and 18 | release-1 |
+| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | release-1 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
 `signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
 as signed off.
+
+## Release 1.0
+
+The release is commit 1021a13, tagged `v1.0`. A clean checkout of it builds both levels, signs them off and writes
+the hand-off views with `make -j2 signoff` and `make handoff` (run release-1, 1 h 27 min at 8 flow threads). Later
+commits change documents, run records and the picture target only, and `runs/signoff.csv` and `doc/budget.rst`
+hold what that build wrote.
+
+Closed in this release: both levels signed off under the release bars with the outline among the locked goals; the
+result latency measured (6 cycles); a reset inside a configuration packet settled as a rule on the searcher and
+tested (`interrupt`); the order in which results enter the combiner stated as the rule for an early ACK and tested
+with both orders (`order`); the constraints' crossing pair stated once (record sdc-1); flat timing no kinder than
+sign-off on port paths that stay in the top (record flat-ports); the ECO stage's hold repair run on routed nets
+(record eco-6); the global-route database's difference between checkouts explained (record repeat-grt); per-module
+sizing in the floorplan chapter.
+
+Open, with figures:
+
+- Hold between a top scan port and a partition reads up to 0.11 ns kinder in flat timing than at sign-off, since
+  sign-off times those paths against the partition's Liberty view (record flat-ports). Flat timing is kinder there,
+  against the rule that it never is.
+- The hand-off SDC counts port delays from one register per mode, so a timer session on the views reads up to
+  17 ps more slack than sign-off (record release-1).
+- The partition budget was revised from flat results whose port reference was 0.14 ns early. The revision's rule
+  would now give about 5.8 ns (5.6 used) for functional `scan_in`, 12.3 ns (12.1) for shift inputs and 46.8 ns
+  (47.1) for the samples. These are estimates; the budgets are revised exactly once, and both levels pass with them.
+- The latency check runs outside the sign-off bench, because that bench may not reach inside the design, and it
+  bounds only results that meet no other request.
+- The flow and the views use the platform's cell Liberty, revision 0.1.3, and flat timing the kit's 0.1.4, which
+  reads up to 0.16 ns slower on the top's weakly driven paths (record flat-liberty).
+- Power (200.05 mW) is at the typical corner from the workload's activity without cell delays, and the drop is
+  static with ideal supplies at the pins: both are estimates. DRC does not look inside the kit's SRAMs, and the
+  release runs left out the kit's extra rules and density, as their notes say.
+- The bench's weaknesses and the eight surviving mutants argued unobservable or unreachable are listed in the
+  verification chapter; three further survivors are proved equivalent (`make proofs`).
+
+The release needs the tools listed below.
 
 ## Layout of the repository
 
@@ -73,11 +104,14 @@ packages it needs and checks that the rest is present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the budget revision's rule on the committed flat results, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the budget revision's rule on the committed flat results, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
 | `make proofs`, `make proofs-bad` | the equivalence proofs of `formal/`, and the non-equivalent mutants that each must reject |
 | `make eco-top` | an ECO round on the routed top from its sign-off parasitics, with the edits of `flow/ackdet/eco.tcl`, routed and finished as the flow variant `eco` (after `make signoff`) |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
+| `make latency` | the result latency check on the RTL and on the synthesized and final netlists of both levels, and its delayed-write build (after `make signoff`) |
+| `make module-sizes` | the per-module sizing tables of the floorplan chapter (`doc/module_sizes.rst`) from the synthesized netlists |
+| `make pictures` | the layout and clock pictures of `runs/` from the final databases, under `build/pictures` |
 | `make -j2 signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts; a level counts only with SIGNOFF PASS |
 
 `build/` holds every result. Make it a link to a folder outside the checkout (for example under `/var/cache`)
