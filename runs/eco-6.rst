@@ -1,5 +1,5 @@
 eco-6: the ECO round's hold repair on the routed top
-===================================================
+====================================================
 
 The ECO stage's hold repair had not run on a routed database, because sign-off found no hold miss. This round
 forced it with ``make eco-top ECO_VARIANT=eco-hold ECO_HOLD_MARGIN=0.25`` on the routed top of signoff-top-8 (sources

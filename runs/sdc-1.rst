@@ -1,5 +1,5 @@
 sdc-1: the crossing constraints stated once
-==========================================
+===========================================
 
 The top's functional constraints (``flow/ackdet/func.sdc``) state the radio-to-core maximum delay and the hold false
 path from radio to core once each, beside the reset ports' own bounds. The repetition lay between that file and
