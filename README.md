@@ -72,6 +72,9 @@ Open, with figures:
   bounds only results that meet no other request.
 - The flow and the views use the platform's cell Liberty, revision 0.1.3, and flat timing the kit's 0.1.4, which
   reads up to 0.16 ns slower on the top's weakly driven paths (record flat-liberty).
+- The top's sign-off times each partition by its Liberty view, an abstract model, so the top's own slack figures
+  rest on it. Flat timing with both netlists and their parasitics covers the same paths in full (+0.529 ns setup,
+  +0.075 ns hold).
 - Power (200.05 mW) is at the typical corner from the workload's activity without cell delays, and the drop is
   static with ideal supplies at the pins: both are estimates. DRC does not look inside the kit's SRAMs, and the
   release runs left out the kit's extra rules and density, as their notes say.
