@@ -45,8 +45,8 @@ CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING PRE_CTS_
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SRAM_CLOCK_LEAD PORT_SKEW_LIMIT \
 	LATE_LEAF_LIMIT
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR \
-	CAP_MARGIN SLEW_MARGIN
-ROUTE_SETTINGS = FILL_CELLS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT
+	CAP_MARGIN SLEW_MARGIN SRAM_INPUT_DIODES PORT_INPUT_DIODES
+ROUTE_SETTINGS = FILL_CELLS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT ANTENNA_DRT_MARGIN
 FINAL_SETTINGS = GDS_FILES ADDITIONAL_GDS RCX_RULES
 VIEW_SETTINGS = VIEW_SCRIPT PROJECT_SDC SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES
 STAGES = SYNTH FLOORPLAN PLACE CTS GRT ROUTE FINAL VIEW
@@ -157,21 +157,29 @@ handoff: $(TOP_VIEWS) $(TOP_RESULTS)/6_final.gds $(ANTENNA_VIEWS) $(ANTENNA_RESU
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ackdet $(HANDOFF)/ackdet_antenna $(HANDOFF)/flat_timing
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ackdet/ackdet.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ackdet/ackdet.v
+	$(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+		HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF)/ackdet/ackdet.v
 	cp $(TOP_VIEWS) $(HANDOFF)/ackdet/
 	cp $(ANTENNA_RESULTS)/6_final.gds $(HANDOFF)/ackdet_antenna/ackdet_antenna.gds
-	cp $(ANTENNA_RESULTS)/6_final.v $(HANDOFF)/ackdet_antenna/ackdet_antenna.v
+	$(ANTENNA) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+		HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF)/ackdet_antenna/ackdet_antenna.v
 	cp $(ANTENNA_VIEWS) $(HANDOFF)/ackdet_antenna/
 	for corner in slow typ fast; do \
 		cp $(TOP_RESULTS)/6_final_$$corner.spef $(HANDOFF)/ackdet/ackdet_$$corner.spef && \
 		cp $(ANTENNA_RESULTS)/6_final_$$corner.spef $(HANDOFF)/ackdet_antenna/ackdet_antenna_$$corner.spef || exit 1; \
 	done
-	for mode in func shift; do \
-		$(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
-			HANDOFF_MODE_SDC=$(PROJECT_FLOW_DIR)/ackdet/$$mode.sdc HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/ackdet/ackdet_$$mode.sdc && \
-		$(ANTENNA) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
-			HANDOFF_MODE_SDC=$(PROJECT_FLOW_DIR)/ackdet_antenna/$$mode.sdc \
-			HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/ackdet_antenna/ackdet_antenna_$$mode.sdc || exit 1; \
+	for mode in func shift; do for corner in slow typ fast; do \
+		$(TOP) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			HANDOFF_MODE_SDC=$(PROJECT_FLOW_DIR)/ackdet/$$mode.sdc HANDOFF_CORNER=$$corner \
+			HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/ackdet/ackdet_$${mode}_$$corner.sdc && \
+		$(ANTENNA) run RUN_SCRIPT=$(PROJECT_FLOW_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			HANDOFF_MODE_SDC=$(PROJECT_FLOW_DIR)/ackdet_antenna/$$mode.sdc HANDOFF_CORNER=$$corner \
+			HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/ackdet_antenna/ackdet_antenna_$${mode}_$$corner.sdc || exit 1; \
+	done; done
+	for level in ackdet ackdet_antenna; do \
+		results=$(WORK)/results/ihp-sg13g2/$$level/$(FLOW_VARIANT); \
+		HANDOFF_DB=$$results/6_final.odb HANDOFF_LEF_IN=$$results/$$level.lef HANDOFF_LEF_OUT=$(HANDOFF)/$$level/$$level.lef \
+			$(OPENROAD) -python -no_splash -exit $(PROJECT_FLOW_DIR)/handoff_lef_antenna.py || exit 1; \
 	done
 	cp $(FLAT_REPORTS) $(HANDOFF)/flat_timing/
 	cp doc/budget.rst $(HANDOFF)/

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The block is delivered as one hardened macro, ``ackdet``, 2,198.88 x 3,613.68 um, with its GDS, LEF abstract,
-Liberty views for the slow, typical and fast corners, the gate netlist, SPEF and the SDC of each mode. The four
+Liberty views for the slow, typical and fast corners, the gate netlist, SPEF and the SDC of each mode and corner. The four
 antenna partitions are merged into its GDS, and the netlist instantiates them as ``ackdet_antenna``, whose own views
 come with it. ``make handoff`` writes these views under ``build/handoff`` from the last ``make signoff``:
 
@@ -13,7 +13,7 @@ come with it. ``make handoff`` writes these views under ``build/handoff`` from t
      - Files
    * - ``ackdet/``
      - ``ackdet.gds``, ``ackdet.lef``, ``ackdet.v``, ``ackdet_{slow,typ,fast}.lib``, ``ackdet_{slow,typ,fast}.spef``,
-       ``ackdet_func.sdc``, ``ackdet_shift.sdc``
+       ``ackdet_{func,shift}_{slow,typ,fast}.sdc``
    * - ``ackdet_antenna/``
      - the same set for the partition, 1,638.72 x 835.38 um
    * - ``flat_timing/``
@@ -23,11 +23,21 @@ come with it. ``make handoff`` writes these views under ``build/handoff`` from t
      - ``budget.rst``, the partition budget table before and after its revision
 
 The SDC files are written by the timer with the port budgets' reference registers resolved, so they need no other
-file. The Liberty views are timing models of the ports for chip-level timing, each written in a session with only
+file. Each port delay counts from the register nearest the mean clock arrival, which differs between corners, so
+each corner has its own SDC, written in a session with only that corner's views and SPEF loaded, as sign-off times
+it. The netlists hold every cell with a signal pin, the antenna diodes among them, and leave out only fill and
+decap. The LEF abstracts give each signal pin the antenna areas that the block holds on its net
+(``flow/handoff_lef_antenna.py``): the gate area behind each input (``ANTENNAGATEAREA``), the diffusion of drivers and
+diodes (``ANTENNADIFFAREA``) and the metal of each layer (``ANTENNAPARTIALMETALAREA``). The metal of a layer is that of
+the whole net, whether or not it joins the pin at that layer, so a chip's check reads the block's share at or above
+what the layout holds. The flow's own abstract of the partition, which the top was built with, has no antenna
+statements; only the hand-off copies have them. The Liberty views are timing models of the ports for chip-level timing, each written in a session with only
 its own corner loaded, because a view written with several corners loaded carries the slow clock-to-output at the
-fast corner. A timer session with ``ackdet.v``, the partition's Liberty view, the block's SPEF and SDC and the kit's
-cells and SRAMs gives the block's sign-off slack within 7 ps, and the partition's own views give its slack within
-17 ps (run record release-1).
+fast corner (the partition's ``res_valid`` launches in 1.828, 1.170 and 0.809 ns at the slow, typical and fast
+corners at the smallest load). A timer session with ``ackdet.v``, the partition's Liberty view, the block's SPEF and
+the SDC of the mode and corner, with the kit's cells and SRAMs, gives the block's sign-off setup and hold slack in
+both modes at all three corners, and the partition's own views give its own, each equal to the fourth decimal (run
+record handoff-2).
 
 Cell library
 ------------
@@ -224,11 +234,15 @@ Known limits
   0.14 ns earlier than sign-off's. With the reference corrected, the rule of the revision would give about 5.8 ns
   for the functional ``scan_in`` budget (5.6 ns is used), 12.3 ns for the shift inputs (12.1 ns) and 46.8 ns for the
   samples (47.1 ns). These are estimates from the present layouts, which pass with every budget as it stands.
-- The hand-off SDC of each mode counts every port delay from one register, chosen in the flow's session, while
-  sign-off chooses it again at each corner from its extracted parasitics. A timer session on the views therefore
-  reads up to 17 ps more slack than sign-off (the partition's functional setup, +0.9735 ns against +0.9570 ns) and
-  up to 7 ps at the block (release-1). With sign-off's own constraints of the corner, the same views give sign-off's
-  figures.
+- The block's inputs carry no antenna diode of their own. Their nets inside the block already stand close to the
+  kit's cumulative limit: ``scan_in[15]`` reads 195.8 against 200 at Metal5 in OpenROAD's check, with its buffer
+  joined to the pin only through Metal5. The chip's route to an input should join the chip's driver or a diode to
+  the net below the block's pin layer, or the chip's antenna repair should read the hand-off LEF's areas.
+- Under a strict reading of the kit's antenna rules, in which a metal counts toward a gate's ratio until a diffusion
+  joins the net at that metal, the block's GDS has one gate over the limit: 205.9 against 200 at Metal3, inside the
+  SRAM ``u_combiner.u_ack_state.u_macro`` behind ``A_DIN[53]``, whose driver joins only through Metal4. The kit's
+  deck and OpenROAD's check (195.7) pass it; ``make antenna-strict`` shows it (run record antenna-strict). The
+  partition has no such gate.
 - Power (200.05 mW for the top with its four partitions, release-1) is computed at the typical corner from the
   activity of the bench's workload run, and the static drop with ideal supplies at the block's pins, so both are
   estimates for the chip's own analysis.
