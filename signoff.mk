@@ -86,3 +86,22 @@ latency:
 	tests/latency/run.sh --netlist synth --partition synth
 	tests/latency/run.sh --netlist final --partition final
 	tests/latency/run.sh --bad | grep -q "BENCH FAIL result latency"
+
+# antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and a bad input
+# (an SRAM input with 300 um of Metal2 and nothing else) that must fail. make signoff leaves it out, because the
+# top's layout fails it on one gate (record antenna-strict).
+ANTENNA_STRICT = build/own_checks/antenna_strict
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(TOP_RESULTS)/6_final.gds $(ANTENNA_RESULTS)/6_final.gds antenna-strict-bad
+	rm -rf $(ANTENNA_STRICT)/ackdet_antenna $(ANTENNA_STRICT)/ackdet
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_RESULTS)/6_final.gds --top ackdet_antenna \
+		--out $(ANTENNA_STRICT)/ackdet_antenna --threads $(NUM_CORES)
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py --gds $(TOP_RESULTS)/6_final.gds --top ackdet \
+		--out $(ANTENNA_STRICT)/ackdet --threads $(NUM_CORES)
+
+antenna-strict-bad:
+	rm -rf $(ANTENNA_STRICT)/bad && mkdir -p $(ANTENNA_STRICT)/bad
+	! $(KLAYOUT_PYTHON) scripts/antenna_strict.py --bad --out $(ANTENNA_STRICT)/bad > $(ANTENNA_STRICT)/bad/result.log
+	grep -q '^ANTENNA STRICT FAIL: antenna_bad: .* markers' $(ANTENNA_STRICT)/bad/result.log
+	@echo "antenna_strict.py rejects an SRAM input with 300 um of unprotected Metal2"

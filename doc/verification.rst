@@ -277,6 +277,14 @@ netlists of both levels, with ``test_mode`` and ``scan_en`` at 1, and compares w
 routed top, 17,932 scan flops with the partitions', pass on signoff-top-8, and its ``--bad`` mode cuts a chain and
 must fail.
 
+``scripts/antenna_strict.py`` (``make antenna-strict``) runs a copy of the kit's antenna deck, written at run time,
+in which a metal counts toward a gate's cumulative ratio until a diffusion joins the net at that metal, on both
+levels' GDS. It fails on any marker, on a deck edit that does not match exactly once, on a KLayout error, on a
+report that is missing or unreadable, and on a run that does not reach the deck's last rule. Its bad input draws
+300 um of Metal2 onto one input of the kit's 64x64 SRAM and must fail (cumulative ratio 308.9); CI runs it. On the
+layouts of release-1 the partition passes and the top fails on one gate, 205.9 against 200 behind an SRAM input
+(run record antenna-strict). That failure is a listed miss, and ``make signoff`` does not run the check.
+
 RTL freeze
 ----------
 

@@ -30,6 +30,7 @@ step four-state-bad bash -c '! tests/four_state/run.sh --bad'
 step latency tests/latency/run.sh
 step latency-bad bash -c 'tests/latency/run.sh --bad | tee /dev/stderr | grep -q "BENCH FAIL result latency"'
 step budget-rule make budget-rule
+step antenna-strict-bad make antenna-strict-bad
 step proofs make proofs
 step proofs-bad make proofs-bad
 step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci

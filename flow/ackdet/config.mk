@@ -56,6 +56,17 @@ export PORT_SKEW_LIMIT = 0.45
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/global_route.tcl
 # the overflow beside the decision pins was still falling after the stock 30 rounds
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# 1: a diode beside each SRAM input that a logic cell drives, and one at each input pin (flow/ackdet/global_route.tcl).
+# Both are off: tried as variants sramdiode and ant2, they did not clear the strict antenna reading (record
+# antenna-strict).
+export SRAM_INPUT_DIODES ?= 0
+export PORT_INPUT_DIODES ?= 0
+
+# detailed route
+# above 0: antenna repair once more after the router's own, with this margin (%) on every ratio; off, since the
+# margin round of variant ant2 found no net (record antenna-strict)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_detail_route.tcl
+export ANTENNA_DRT_MARGIN ?= 0
 
 # final
 # The partition's GDS already holds its own SRAMs and cells, so only the top's SRAMs are merged beside it.

@@ -37,9 +37,63 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set block_diodes $diodes
+
+# diodes at the SRAMs' inputs
+# OpenROAD's antenna check leaves out the metal inside an SRAM that its LEF states as partial area on each input,
+# and the kit's deck counts a driver that only a higher metal joins. One input of a top SRAM then broke the
+# cumulative Metal3 ratio in the GDS (205.9 against 200; record antenna-strict) while both passed it. A diode goes
+# beside each SRAM input that a logic cell drives, so that the pin is protected from its first metal on. Tied
+# inputs end at a tie cell beside the pin and need none; the clock pins are left alone.
+if {$::env(SRAM_INPUT_DIODES)} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {$tied} {
+                continue
+            }
+            set cell [odb::dbInst_create $block $diode "antenna_[$inst getName]_[incr diodes]"]
+            [$cell findITerm A] connect $net
+            $cell setLocation [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]
+            $cell setPlacementStatus PLACED
+        }
+    }
+}
+set sram_diodes [expr {$diodes - $block_diodes}]
+
+# diodes at the block's own inputs
+# The chip's wire to an input adds metal that this layout cannot see, and the block's abstract states no antenna
+# area, so the chip's check cannot see the gate behind the pin either. A diode goes at each input pin.
+if {$::env(PORT_INPUT_DIODES)} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set cell [odb::dbInst_create $block $diode "antenna_port_[incr diodes]"]
+        [$cell findITerm A] connect $net
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+    }
+}
 if {$diodes} {
     global_connect
     detailed_placement
     check_placement
-    utl::report "global route: $diodes diodes at the pins of hardened blocks"
+    utl::report "global route: $block_diodes diodes at the pins of hardened blocks, $sram_diodes at SRAM inputs,\
+        [expr {$diodes - $block_diodes - $sram_diodes}] at input pins"
 }

@@ -47,8 +47,10 @@ as signed off.
 
 The release is commit 1021a13, tagged `v1.0`. A clean checkout of it builds both levels, signs them off and writes
 the hand-off views with `make -j2 signoff` and `make handoff` (run release-1, 1 h 27 min at 8 flow threads). Later
-commits change documents, run records and the picture target only, and `runs/signoff.csv` and `doc/budget.rst`
-hold what that build wrote.
+commits change documents, run records, the picture target, the hand-off netlist and SDC (record handoff-2), the
+strict antenna check (record antenna-strict) and flow settings that are off by default, and the flow of the last
+commit with those settings off rebuilds the release's databases byte for byte (record antenna-strict).
+`runs/signoff.csv` and `doc/budget.rst` hold what the release build wrote.
 
 Closed in this release: both levels signed off under the release bars with the outline among the locked goals; the
 result latency measured (6 cycles); a reset inside a configuration packet settled as a rule on the searcher and
@@ -56,15 +58,21 @@ tested (`interrupt`); the order in which results enter the combiner stated as th
 with both orders (`order`); the constraints' crossing pair stated once (record sdc-1); flat timing no kinder than
 sign-off on port paths that stay in the top (record flat-ports); the ECO stage's hold repair run on routed nets
 (record eco-6); the global-route database's difference between checkouts explained (record repeat-grt); per-module
-sizing in the floorplan chapter.
+sizing in the floorplan chapter. After the release, the hand-off netlist keeps the antenna diodes and each mode
+has an SDC for each corner; a timer session on the views then gives sign-off's setup and hold slack in both modes
+at all three corners, at both levels, to the fourth decimal (record handoff-2).
 
 Open, with figures:
 
 - Hold between a top scan port and a partition reads up to 0.11 ns kinder in flat timing than at sign-off, since
   sign-off times those paths against the partition's Liberty view (record flat-ports). Flat timing is kinder there,
   against the rule that it never is.
-- The hand-off SDC counts port delays from one register per mode, so a timer session on the views reads up to
-  17 ps more slack than sign-off (record release-1).
+- Under the strict antenna reading (`make antenna-strict`: a metal counts toward a gate's ratio until a diffusion
+  joins the net at that metal) the top's GDS has one gate over the kit's cumulative limit: 205.9 against 200 at
+  Metal3, inside the SRAM `u_combiner.u_ack_state.u_macro` behind its input `A_DIN[53]`, whose driver joins only
+  through Metal4. Sign-off's antenna check and the kit's deck pass it. Two variants with diodes at the SRAM inputs
+  removed that gate but left another at 202.0 (record antenna-strict). The partition has none. The block's LEF
+  states no antenna areas for its pins.
 - The partition budget was revised from flat results whose port reference was 0.14 ns early. The revision's rule
   would now give about 5.8 ns (5.6 used) for functional `scan_in`, 12.3 ns (12.1) for shift inputs and 46.8 ns
   (47.1) for the samples. These are estimates; the budgets are revised exactly once, and both levels pass with them.
@@ -107,12 +115,13 @@ packages it needs and checks that the rest is present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the budget revision's rule on the committed flat results, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the budget revision's rule on the committed flat results, the strict antenna check's bad input, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
 | `make proofs`, `make proofs-bad` | the equivalence proofs of `formal/`, and the non-equivalent mutants that each must reject |
 | `make eco-top` | an ECO round on the routed top from its sign-off parasitics, with the edits of `flow/ackdet/eco.tcl`, routed and finished as the flow variant `eco` (after `make signoff`) |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
 | `make latency` | the result latency check on the RTL and on the synthesized and final netlists of both levels, and its delayed-write build (after `make signoff`) |
+| `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; the top fails it on one gate, see the open list) |
 | `make module-sizes` | the per-module sizing tables of the floorplan chapter (`doc/module_sizes.rst`) from the synthesized netlists |
 | `make pictures` | the layout and clock pictures of `runs/` from the final databases, under `build/pictures` |
 | `make -j2 signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own scripts; a level counts only with SIGNOFF PASS |
