@@ -415,3 +415,58 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0 (kit deck)
      - 44,767 (final layout)
      - 7,946,049 (die)
+   * - antenna-strict
+     - f6a2404
+     - both
+     - strict antenna reading of release-1's GDS: partition none, top one gate (205.9 against 200)
+     - as release-1
+     - 0.00
+     - as release-1
+     - 0
+     - 0 (kit deck); 1 gate (strict reading)
+     - 24,081 / 44,767 (final layouts)
+     - as release-1
+   * - sramdiode
+     - f6a2404 (``SRAM_INPUT_DIODES=1``)
+     - ``ackdet``
+     - from release-1's clock tree with 146 SRAM input diodes, to GDS and sign-off; every check passes but the record
+     - +0.419 (signoff)
+     - 0.00
+     - +0.169 (signoff)
+     - 0
+     - 0 (kit deck); 2 gates (strict reading)
+     - 44,807 (final layout)
+     - 7,946,049 (die)
+   * - ant2
+     - f6a2404 (all three antenna settings on)
+     - ``ackdet``
+     - as sramdiode, with 128 input-pin diodes and a post-route repair margin of 10%; every check passes but the record; not kept
+     - +0.539 (signoff)
+     - 0.00
+     - +0.172 (signoff)
+     - 0
+     - 0 (kit deck); 1 gate (strict reading)
+     - 44,777 (final layout)
+     - 7,946,049 (die)
+   * - antenna-strict rebuild
+     - f6a2404
+     - both
+     - partition and top from global route with the antenna settings off: databases equal to release-1's but the top's global-route database
+     - as release-1
+     - 0.00
+     - as release-1
+     - 0
+     - as release-1
+     - as release-1
+     - as release-1
+   * - handoff-2
+     - b1ff3f6
+     - both
+     - hand-off views written again (SDC per mode and corner, netlist with diodes, LEF antenna areas) and read back: equal to sign-off in every mode and corner
+     - +0.957 / +0.692 (views)
+     - 0.00
+     - +0.081 / +0.153 (views)
+     - -
+     - -
+     - as release-1
+     - as release-1
