@@ -36,6 +36,7 @@ export SLEW_MARGIN = 40
 export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_resize.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet/post_cts.tcl
 # The SRAMs' branches run 1.5 mm from the clock port, and routing made them 0.4 ns later than their estimate,
 # so they lead by more here. Repair also keeps a setup margin, because extraction read the top's longest paths

@@ -1,3 +1,14 @@
+# channels open again
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $::channel_blockages} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+foreach box $::channel_blockages {
+    [odb::dbBlockage_create [ord::get_db_block] {*}$box] setSoft
+}
+
 # The tree's branches that cross the partitions end in leaf wires over a millimetre long, which the placement
 # estimate times up to 0.7 ns late, so they are buffered before the SRAMs and repair are tuned against them.
 repair_clock_nets -max_wire_length 300
