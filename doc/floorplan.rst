@@ -88,7 +88,11 @@ the registers around it, which also gives the read path that much more time.
 
 The top's register tree is built in four steps, all in ``flow/ackdet/post_cts.tcl`` and the scripts it sources.
 The tree builder spreads one H-tree over the bounding box of every top register, balanced against the partitions'
-clock insertion from their views; its taps stand in the east column. Clock wires over 300 um are then buffered.
+clock insertion from their views; its taps stand in the east column. The H-tree's upper levels fall over the
+partition column, where the only rows are the 20 um channels between partitions, and a wire from a channel to any
+register must run around a partition at about twice the length that the placement estimate assumes. The channels
+are therefore closed to cells while the tree is built (``flow/ackdet/pre_cts.tcl``), which puts those levels in the
+east column, and opened again afterwards. Clock wires over 300 um are then buffered.
 The registers in the strip south of the partitions hang from east-column taps on wires of up to 1.5 mm, so every
 leaf whose registers see the clock more than 0.25 ns after the median (``LATE_LEAF_LIMIT``, slow corner, placement
 estimate) is moved to a branch of its own, built by quartering those leaves' bounding box, balanced level by level

@@ -503,3 +503,14 @@ decap and antenna cells. A record of each run that decided something is beside t
      -
      - 36,487 (clock tree stage)
      - 7,613,578 (die)
+   * - top-trunk
+     - 1731ed6
+     - ``ackdet``
+     - variant ``trunk`` to global route with the channels closed while the tree is built: no overflow, repair finished (record top-trunk)
+     - +0.28 (global route)
+     - 0.00
+     - +0.17 (global route)
+     - 0
+     -
+     - 36,248 (clock tree stage)
+     - 7,613,578 (die)
