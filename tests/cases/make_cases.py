@@ -284,6 +284,18 @@ class Case:
         self.epoch.user_writes.append((window, user, active, threshold, setpoint, self.phase))
         return window
 
+    def write_user_split(self, header_time, time, user, active, threshold, setpoint):
+        """A USER packet whose header is sent at header_time and its payload at time. The packet takes effect with
+        its payload, and the caller sends no other word in between, since the decoder takes the next word as the
+        payload."""
+        header, payload = model.user_packet(user, active, threshold, setpoint)
+        self.send(header_time, [header])
+        if self.queue_free > time:
+            raise model.ModelError(f"the payload at {time} would wait behind other words")
+        window = self.send(time, [payload])
+        self.epoch.user_writes.append((window, user, active, threshold, setpoint, self.phase))
+        return window
+
     def dec_ready(self, time, mode):
         self.event(time, EVENT_DEC_READY, mode)
         self.epoch.ready_modes.append((-1 if time == IMMEDIATE else time, mode))
@@ -1571,6 +1583,145 @@ def build_together():
     return case
 
 
+def behind(settings=None):
+    settings = settings or {}
+    case = Case("behind", 20.0, seed=167)
+    case.noise_bits = 2
+    case.initial_phases = (1, 1, 1, 1)
+    shared = {user: case.transmitter(user, pilot=8, ack=14, symbols=symbols) for user, symbols in ((1, (1, 1)),
+                                                                                                    (3, (1, -1)))}
+    own = {antenna: case.transmitter(5 + antenna, pilot=8, ack=14, symbols=(0, (1, -1)[antenna % 2]))
+           for antenna in range(model.ANTENNAS)}
+    paths = {}
+    for antenna in range(model.ANTENNAS):
+        paths[(antenna, 160)] = case.path(antenna, shared[1], 106, magnitude=60)
+        paths[(antenna, 163)] = case.path(antenna, own[antenna], 106, gain=(100, 0))
+        paths[(antenna, 173)] = case.path(antenna, shared[3], 106, magnitude=60)
+    lone = case.path(0, case.transmitter(4, pilot=8, ack=14, symbols=(0, 0, 1)), 100, magnitude=100)
+    case.prepare_codes(3 * model.GROUP_CHIPS)
+    case.paths_by_finger = paths
+    for user in (1, 3, 5, 6, 7, 8):
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(0, user, True, threshold, setpoint)
+
+    # The fingers, delays and strobe phases of together, so that on every partition lane 0's last result again
+    # waits a cycle behind the marker of group 0. That result is finger 163's, which here belongs to a user of
+    # its own on each antenna (users 5 to 8), received on that antenna alone with a real channel gain. Its ACK
+    # decision, an ACK on antennas 0 and 2 and a NAK on 1 and 3, therefore rests on that one result, and the
+    # result's Q product alone stays below the threshold. A result that changes while it waits changes the
+    # decision. The fingers are written disabled before their next batch.
+    for (antenna, index), path in paths.items():
+        case.write_finger(0, antenna, index, case.finger(path, 1, 4))
+    off = released(case, paths.values(), 1, 4)
+    for (antenna, index), path in paths.items():
+        case.write_finger(off, antenna, index, case.finger(path, 1, 4, enable=0))
+
+    # the lone finger of together, for the latency check
+    after = model.marker_sample(1) + case.timing.close + 12
+    threshold, setpoint = settings.get(4, (1023, 16))
+    case.write_user(after, 4, True, threshold, setpoint)
+    case.write_finger(after, 0, 200, case.finger(lone, 2, 6))
+    case.end(released(case, [lone], 2, 7) + case.timing.drain + 40)
+    return case
+
+
+def q_product(result):
+    """The ACK value of a result from its Q product alone, as the lane's total holds it after the last step, for a
+    finger written with a pilot estimate of zero."""
+    scaled = [model.saturate(model.saturate(value, 17) >> 5, 11) for value in result.sums]
+    return model.saturate((scaled[3] * (scaled[1] >> 1)) >> 6, 15)
+
+
+def build_behind():
+    draft = behind()
+    draft.evaluate()
+    settings = {}
+    for user in (1, 3, 5, 6, 7, 8):
+        mine = [item for item in draft.results[0] if item.result.user == user]
+        expected = model.ANTENNAS if user < 5 else 1
+        if len(mine) != expected or any(item.optional for item in mine):
+            raise model.ModelError(f"user {user} has {len(mine)} results, expected {expected} that are certain")
+        if user < 5:
+            threshold = choose_threshold(draft, user, mine, prefer_crossing=True, fraction=0.3 + 0.2 * user)
+        else:
+            result = mine[0].result
+            threshold = abs(result.soft) // 64
+            if not 0 < threshold or abs(q_product(result)) >= 64 * threshold:
+                raise model.ModelError(f"user {user}: result {result.soft} with Q product {q_product(result)} "
+                                       "gives no threshold that only the whole result reaches")
+        settings[user] = (threshold, choose_setpoint(mine, user % 2 == 1))
+    mine = sorted((item for item in draft.results[0] if item.result.user == 4 and not item.optional),
+                  key=lambda item: item.window.early)
+    threshold = abs(sum(item.result.soft for item in mine)) // 64
+    if len(mine) != 2 or not abs(mine[0].result.soft) < 64 * threshold:
+        raise model.ModelError("the lone finger's second result cannot be the one that crosses")
+    settings[4] = (threshold, 16)
+    case = behind(settings)
+    case.evaluate()
+    acks = {item.user: item for _, item in case.expectations if item.kind == model.KIND_ACK}
+    for antenna in range(model.ANTENNAS):
+        outcome = (model.OUTCOME_ACK, model.OUTCOME_NAK)[antenna % 2]
+        item = acks.get(5 + antenna)
+        if item is None or not item.required or item.outcomes != (outcome,):
+            raise model.ModelError(f"user {5 + antenna} has no certain decision {outcome}: {item}")
+    return case
+
+
+def header(settings=None):
+    settings = settings or {}
+    case = Case("header", 20.0, seed=173)
+    case.noise_bits = 6
+    case.initial_phases = (2, 2, 2, 2)
+    path = case.path(0, case.transmitter(11, pilot=8, ack=14, symbols=(1, -1)), 140, magnitude=40)
+    case.prepare_codes(2 * model.GROUP_CHIPS)
+    case.paths_by_finger = {11: path}
+    threshold, setpoint = settings.get(11, (1023, 16))
+    case.write_user(0, 11, True, threshold, setpoint)
+
+    # The decoder keeps the setpoint of the last USER payload it took until the next one, here user 12's, which
+    # gives user 11's results the other power-control bit.
+    case.write_user(0, 12, True, 1023, settings.get(12, 16))
+    case.write_finger(0, 0, 11, case.finger(path, 0, 0))
+
+    # The header of a USER packet for user 11 follows at once, and its payload only after the close of group 0,
+    # so that every result of group 0 and the close itself come between them. The packet takes effect with its
+    # payload, so user 11's power-control decision for group 0 counts all twelve results at its first setpoint.
+    # The payload writes the same settings again, in a gap between the results of group 1.
+    payload = settings.get("payload")
+    if payload is None:
+        case.send(0, model.user_packet(11, True, threshold, setpoint)[:1])
+    else:
+        case.write_user_split(0, payload, 11, True, threshold, setpoint)
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_header():
+    draft = header()
+    draft.evaluate()
+    results = draft.results[0]
+    group0 = [item for item in results if item.result.group == 0]
+    if len(group0) != model.BATCHES_PER_GROUP or any(item.optional for item in group0):
+        raise model.ModelError(f"user 11 has {len(group0)} results in group 0, expected twelve that are certain")
+    own, other = choose_setpoint(group0, False), choose_setpoint(group0, True)
+    for setpoint, bit in ((own, 0), (other, 1)):
+        bits = model.power_bound(group0, setpoint)[1]
+        if bits != (bit,):
+            raise model.ModelError(f"setpoint {setpoint} gives user 11 the power-control bits {bits}, not {bit}")
+    settings = {11: (1023, own), 12: other}
+    header_taken = max(event[5] for event in draft.events if event[4] == EVENT_DEADLINE)
+    if min(item.window.early for item in group0) <= header_taken:
+        raise model.ModelError("a result of group 0 may come before the header is taken")
+    close_end = model.marker_sample(0) + draft.timing.close
+    settings["payload"] = quiet_time(draft, results, close_end + 1, users={11})
+    case = header(settings)
+    case.evaluate()
+    power = [item for _, item in case.expectations if item.kind == model.KIND_POWER and item.user == 11]
+    if len(power) != 1 or not power[0].required or power[0].raises != (0,) or power[0].count != (12, 12):
+        raise model.ModelError(f"user 11 has no certain power-control decision of twelve results: {power}")
+    return case
+
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
@@ -1586,6 +1737,8 @@ RUNS = {
     "order": build_order,
     "single": build_single,
     "together": build_together,
+    "behind": build_behind,
+    "header": build_header,
 }
 
 
