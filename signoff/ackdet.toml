@@ -18,12 +18,14 @@ gds = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
-# Two more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result waits
-# at the result sender.
+# Four more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result waits
+# at the result sender (single, together, behind), and a USER packet whose payload follows its header only after a
+# close (header).
 [[extra_bench]]
 top = "ackdet_tb"
 files = ["tb/ackdet_tb.sv"]
-plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20"]
+plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20", "+test=behind +radio_ns=20",
+            "+test=header +radio_ns=20"]
 
 [[mode]]
 name = "func"

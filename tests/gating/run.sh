@@ -2,9 +2,10 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# Without arguments the extra bench's runs must pass on the RTL, and in each of them some lane must stay idle after
-# a result that waited at the result sender. --bad applies a patch to a copy of the RTL, by default one that makes
-# a lane's pipeline gate follow only whether the lane holds a finger, and every one of those runs must then fail.
+# Without arguments the extra bench's runs of waiting lanes must pass on the RTL, and in each of them some lane must
+# stay idle after a result that waited at the result sender. --bad applies a patch to a copy of the RTL, by default
+# one that makes a lane's pipeline gate follow only whether the lane holds a finger, and every one of those runs
+# must then fail. The extra bench's other runs (header) test something else and are left out.
 bad=0
 patch_file=tests/gating/lane_gate.patch
 case "${1:-}" in
@@ -13,12 +14,15 @@ case "${1:-}" in
   *) echo "usage: $0 [--bad [PATCH]]"; exit 2 ;;
 esac
 
+waiting=(single together behind)
 mapfile -t runs < <(python3 -c '
-import tomllib
+import sys, tomllib
 for bench in tomllib.load(open("signoff/ackdet.toml", "rb")).get("extra_bench", []):
-    print("\n".join(bench["plusargs"]))')
-if [ ${#runs[@]} -eq 0 ]; then
-  echo "GATING FAIL: no extra bench runs in signoff/ackdet.toml"
+    for run in bench["plusargs"]:
+        if run.split()[0].removeprefix("+test=") in sys.argv[1:]:
+            print(run)' "${waiting[@]}")
+if [ ${#runs[@]} -ne ${#waiting[@]} ]; then
+  echo "GATING FAIL: the extra bench runs of signoff/ackdet.toml do not hold each of ${waiting[*]} once"
   exit 1
 fi
 
