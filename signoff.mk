@@ -15,8 +15,10 @@ ci-early-top:
 	signoff run signoff/ackdet.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early -j 4 -D variant=$(FLOW_VARIANT) -D partition_variant=$(FLOW_VARIANT)
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
-SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state latency gating
+SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state latency gating \
+	survivors
 .PHONY: flat-timing flat-timing-bad budget-table budget-rule scan-shift check-targets four-state latency gating gating-bad handoff
+.PHONY: survivors
 
 # flat timing reads the netlists and parasitics that the two sign-off runs exported from the final layouts
 FLAT = build/own_checks/flat
@@ -111,6 +113,12 @@ gating-bad:
 		[ $$code -eq 0 ] && [ $$runs -gt 0 ] && [ $$failed -eq $$runs ] || status=1; \
 	done; \
 	exit $$status
+
+# the two mutants in gating logic that survived the top's draw, each applied to a copy of the RTL, where the run
+# written for it must fail, while both runs pass on the RTL
+SURVIVORS = build/own_checks/survivors
+survivors:
+	SURVIVORS_WORK=$(SURVIVORS) tests/survivors/run.sh
 
 # antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and a bad input
 # (an SRAM input with 300 um of Metal2 and nothing else) that must fail. make signoff leaves it out, because the

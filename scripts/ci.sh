@@ -31,6 +31,7 @@ step latency tests/latency/run.sh
 step latency-bad bash -c 'tests/latency/run.sh --bad | tee /dev/stderr | grep -q "BENCH FAIL result latency"'
 # gating-bad is left out while both of its patches pass (Verification, Known weaknesses)
 step gating tests/gating/run.sh
+step survivors tests/survivors/run.sh
 step budget-rule make budget-rule
 step antenna-strict-bad make antenna-strict-bad
 step proofs make proofs
