@@ -69,23 +69,25 @@ Runs
        opposite orders, by finger delay: an ACK decision for the user whose positive result comes first and none
        for the other
 
-Before the clock gates the runs took about 15 s of processor time together. With the gates evaluated in
-simulation, and with the two runs of the next section, sign-off notes 48 s for all the runs at the top and 70 s at
-the partition, against its guide of 40 s, so its gate-level and mutant runs are slower. A run passes only when its
-last line is ``BENCH PASS``.
+Before the clock gates the runs took about 15 s of processor time together. With the gates evaluated in simulation,
+sign-off's bench check, which runs these twelve runs alone, noted 54 s and 63 s for them in two runs at the top and
+62 s at the partition, on a loaded machine, against its guide of 40 s, so its gate-level and mutant runs are
+slower. The four runs of the next section run in its coverage and mutant checks; in the top's coverage check they
+took 8 s together (``single`` 1.2 s, ``together`` 3.2 s, ``behind`` 2.2 s, ``header`` 1.6 s). A run passes only
+when its last line is ``BENCH PASS``.
 
 The bench's searcher follows the rule of the interface chapter at every reset: it drops the words of the packet
 in progress that were not taken and starts again with a header. In ``links`` this drops 39 words that earlier
 versions of the bench sent after its resets.
 
-Waiting results
----------------
+Extra runs
+----------
 
 The registers of every lane stage have clock gates of their own, enabled exactly when they load, and the valid bits
-stay on the ungated clock. A slot keeps its finger until the result sender has taken its result. Two more runs
+stay on the ungated clock. A slot keeps its finger until the result sender has taken its result. Three more runs
 check a lane whose last result waits at the result sender and that loads no finger after it (case G4 of the design
 review). A gate that froze such a result would leave it unsent, or send it more than once, and the decision of its
-user would change.
+user would change. A fourth run, ``header``, holds back the payload of a USER packet across a close.
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +108,34 @@ user would change.
        0's last result, a cycle later, waits behind the marker. Every link then carries three words at once,
        down to its last credit, as the close of group 0 begins, and the fingers are disabled. After the close
        of group 1 a lone finger of antenna 0 gives two more results, one of which the latency check judges
+   * - ``behind``
+     - 20 ns
+     - the fingers, delays and strobe phases of ``together``, so that lane 0's last result on every partition again
+       waits a cycle behind the marker of group 0. That result, of finger 163, belongs to a user of its own on each
+       antenna (users 5 to 8), received on that antenna alone with a real channel gain, and it alone decides the
+       user's ACK (antennas 0 and 2) or NAK (antennas 1 and 3): the whole result reaches the threshold, and its Q
+       product alone does not. A result that changes while it waits changes its user's decision. The lone finger
+       of ``together`` follows for the latency check
+   * - ``header``
+     - 20 ns
+     - one finger of user 11 on antenna 0, with twelve results in group 0. The first configuration ends with a USER
+       packet for user 12, whose setpoint would give those results the other power-control bit. The header of a
+       USER packet for user 11 follows at once, and its payload, with user 11's settings again, only after the
+       close of group 0, in a gap between the results of group 1. The packet takes effect with its payload, so the
+       power-control decision of group 0 must count all twelve results at user 11's own setpoint
 
-The bench holds at most twelve runs, so both are an extra bench of the same testbench, listed in the sign-off
-configurations of both levels. Sign-off runs them in its bench check and counts them for coverage and mutants,
-though not in the figures that bind at a release, which take the design's own bench alone. The latency check runs
-them as well, on the RTL and on the synthesized and final netlists of both levels. The design review names a run
-``stall`` under a credit stall, which cannot be made from the ports, and ``together`` comes as close as the ports
-allow.
+The bench holds at most twelve runs, so the four are an extra bench of the same testbench, listed in the sign-off
+configuration of the top. The partition's lists ``single``, ``together`` and ``behind``; ``header`` tests the
+combiner, which the partition's bench holds as bench files, outside its draw. Sign-off runs them in its coverage
+and mutant checks, not in its bench check, and they do not count in the figures that bind at a release, which take
+the design's own bench alone. The latency check runs them as well, ``single`` and ``together`` on the RTL and on
+the synthesized and final netlists of both levels, ``behind`` and ``header`` so far on the RTL alone. The design
+review names a run ``stall`` under a credit stall, which cannot be made from the ports, and ``together`` comes as
+close as the ports allow.
 
-Both runs place their results in one cycle only for the cycle timing of the lanes and the scheduler in this RTL,
-which the specification leaves free. The gating check (Other simulations) fails when a run no longer leaves a lane
-idle behind a result that waited.
+``single``, ``together`` and ``behind`` place their results in one cycle only for the cycle timing of the lanes and
+the scheduler in this RTL, which the specification leaves free. The gating check (Other simulations) fails when
+one of them no longer leaves a lane idle behind a result that waited.
 
 Timing windows
 --------------
@@ -279,6 +298,43 @@ partition reset lasts at least two core edges, because it is released through tw
 cleared during reset as if it had its reset. Only a reset without a clock edge would show the difference, and
 that needs ``test_mode`` at 1.
 
+The top's draw on the gated RTL left two more survivors, both in gating logic and counted as control logic, and
+the partition's own draw none there. The runs ``behind`` and ``header`` (Extra runs) were written for the two, and
+each catches one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``lane_post.sv:195``, in ``u_gate_total`` the enable ``running && step >= 3'd2`` stuck at 1, in lane 0 of
+       ``u_antenna3``
+     - ``behind``: ``BENCH FAIL user 8 group 1 ACK outcome 0 is not among 100``
+   * - ``combiner.sv:203``, ``s1_valid && s1_is_user`` stuck at 1 in the enable of
+       ``g_setpoint_copy[11].u_gate_setpoint_copy``
+     - ``header``: ``BENCH FAIL user 11 group 0 power-control bit 1 is wrong``
+
+With the first, the total reloads from the last product in every cycle after the run, so a result that waits at the
+result sender leaves with its Q product alone. That lane's result in ``together`` waits one cycle, but one
+antenna's changed value does not change its user's decision; with the same fault in every lane, ``single`` and
+``together`` fail. In ``behind`` the same result alone decides user 8's NAK, which the mutant loses, and the run
+fails at the close of group 1, whose power-control decision for user 8 carries no ACK outcome. With the second, the
+setpoint copy of user 11 follows the packet decoder, which differs from the design only between a USER header for
+that user and its payload write: the copy then holds the setpoint of the last payload taken. In ``header`` all
+twelve results of group 0 and the close come between the two, with user 12's setpoint in the decoder, and user 11's
+power-control bit turns.
+
+``tests/survivors/run.sh`` (``make survivors``) shows both. It applies each mutant to a copy of the RTL by a patch,
+``tests/survivors/total_gate.patch``, which acts in lane 0 of ``u_antenna3`` alone, chosen by its hierarchical
+name, and says so at the start of the run, and ``tests/survivors/setpoint_copy.patch``, on user 11's copy alone. It
+builds the bench in Verilator with the kit gate's model, as the gating check does, and passes when ``behind`` and
+``header`` pass on the RTL and each fails with its patch, with the lines above. It passes in about a minute, and
+``make signoff`` and CI run it. In builds that were not kept, the first patch moved to lane 0 of each other
+partition also fails ``behind`` (users 5, 6 and 7), and moved to lane 1 of ``u_antenna0`` it fails ``single``,
+through user 3. With the patches as drawn, ``single`` and ``together`` pass with the first, ``interrupt`` with the
+second, and each new run with the other's patch. Sign-off's mutant check has not been run again since the two runs
+were added.
+
 Known weaknesses
 ----------------
 
@@ -301,18 +357,14 @@ Known weaknesses
   as ``interrupt`` does by placing each reset in a gap between results.
 - No run can make a link run out of credit from the ports, so a result waits at the result sender for one cycle
   at most. A lane gate that freezes only a result that waits longer passes every run, and the gating check's bad
-  input is a miss. Both of its patches pass ``single`` and ``together``.
-- ``single`` and ``together`` make a result wait only with the cycle timing of the lanes and the scheduler in this
-  RTL. A change that moves them off their case is reported by the gating check's monitor, and the runs must then
-  be placed again.
-- The top's mutant draw on the gated RTL leaves two survivors in gating logic, both counted as control logic. With
-  ``lane_post.sv:195`` (``u_gate_total.enable`` stuck at 1, in lane 0 of ``u_antenna3``) the total reloads from the
-  last product after the run, so a result that waits at the result sender leaves with another soft value. That
-  lane's result in ``together`` waits one cycle, but one antenna's changed value does not change its user's
-  decision. With the same fault in every lane both runs fail. With ``combiner.sv:203`` (``s1_valid &&
-  s1_is_user`` stuck at 1 in the enable of ``g_setpoint_copy[11]``) the setpoint copy of user 11 follows the
-  packet decoder, which differs from the design only between a USER header for that user and its payload write.
-  The partition's own draw leaves no survivor in gating logic.
+  input is a miss. Both of its patches pass ``single``, ``together`` and ``behind``.
+- ``single``, ``together`` and ``behind`` make a result wait only with the cycle timing of the lanes and the
+  scheduler in this RTL. A change that moves them off their case is reported by the gating check's monitor, and
+  the runs must then be placed again. ``behind`` may then no longer catch a total gate stuck open (Surviving
+  mutants), and the survivors check then fails.
+- ``header`` holds one USER header across one close, so it catches a stuck setpoint-copy gate of user 11 alone.
+  The same fault in the copy of another user needs a header of that user held across a close of its own, and the
+  draw may pick any of the 64 copies.
 
 Other simulations
 -----------------
@@ -336,8 +388,8 @@ top or of the partition in place of its RTL, with cell models from the kit's Lib
    * - Build
      - Results judged
      - Latency
-   * - RTL, all fourteen runs
-     - 7,220 in thirteen runs (``links`` sends no result)
+   * - RTL, all sixteen runs
+     - 7,238 in fifteen runs (``links`` sends no result)
      - 6 cycles in every run
    * - synthesized netlists of both levels, all twelve runs
      - 7,218 in eleven runs
@@ -352,15 +404,17 @@ Its ``--bad`` mode patches a copy of the RTL so that the memories are written on
 later, above 6``). The check runs outside the sign-off bench, whose runs may not reach inside the design and
 whose gate-level runs rename every instance and net of the netlist. CI runs both modes on the RTL, and
 ``make latency``, which ``make signoff`` runs, adds the synthesized and the final netlists of both levels. The RTL
-row is the gated RTL, in which ``single`` and ``together`` add one judged result each. The netlist rows give
-``make latency`` on the layouts of signoff-top-8 and signoff-antenna-8, with the twelve runs of release 1.0.
+row is the gated RTL, in which ``single``, ``together`` and ``behind`` add one judged result each and ``header``
+seventeen. The netlist rows give ``make latency`` on the layouts of signoff-top-8 and signoff-antenna-8, with the
+twelve runs of release 1.0.
 
 ``tests/gating/run.sh`` builds the RTL in Verilator with the kit gate's model and a monitor
-(``tests/gating/last_result.sv``) bound to every lane, and runs the extra bench. Each run must pass, and in each
+(``tests/gating/last_result.sv``) bound to every lane, and runs the extra bench's runs of waiting lanes,
+``single``, ``together`` and ``behind``; it fails when one of them is not listed. Each run must pass, and in each
 some lane must take no finger for 1,000 cycles after a result that waited at the result sender, or until the run
 ends. The monitor prints a line for every such lane, and a run without one fails the check, because it no longer
-reaches its case. On the RTL ``single`` gives one such lane and ``together`` four. ``make gating`` runs the check,
-and ``make signoff`` and CI run it too.
+reaches its case. On the RTL ``single`` gives one such lane, ``together`` four and ``behind`` four. ``make gating``
+runs the check, and ``make signoff`` and CI run it too.
 
 Its ``--bad`` mode applies a patch to a copy of the RTL, and every run must then fail, or hang for 600 s. Two
 patches give the result stage of ``lane_post`` (``result_valid``, the soft-decision total and both energies) a gate
@@ -369,7 +423,7 @@ keeps its load condition as an enable, as under one coarse lane gate. In ``tests
 default, that is the whole change. ``tests/gating/early_store.patch`` also lets the slot store its finger as soon
 as its result is out, not once the result is taken, and keeps the result's finger fields in ``lane_post``. That is
 the order in which the failing case of G4 is written, and without the gate it passes all fourteen runs.
-``make gating-bad`` applies each patch and passes only when both runs fail on each.
+``make gating-bad`` applies each patch and passes only when every run fails on each.
 
 .. list-table::
    :header-rows: 1
@@ -377,27 +431,31 @@ the order in which the failing case of G4 is written, and without the gate it pa
    * - Build
      - ``single``
      - ``together``
+     - ``behind``
    * - RTL
      - ``BENCH PASS``, one lane idle after a waiting result
+     - ``BENCH PASS``, four lanes
      - ``BENCH PASS``, four lanes
    * - ``lane_gate.patch``
      - ``BENCH PASS``, one lane
      - ``BENCH PASS``, four lanes
+     - ``BENCH PASS``, four lanes
    * - ``early_store.patch``
      - ``BENCH PASS``, one lane
      - ``BENCH PASS``, four lanes
+     - ``BENCH PASS``, four lanes
 
 Neither patch is caught. The check ends with ``GATING FAIL: +test=single +radio_ns=20 passes with the patch`` and
-the same line for ``together``, on each patch. In this RTL a slot stays in ``POST`` until its result has been
-taken, so the lane holds a finger in every cycle in which the result stage runs or holds a valid result, and
-``lane_gate.patch`` changes no register. A monitor outside the bench saw no cycle to the contrary in any of the
-fourteen runs, and all of them pass with the patch. The argument rests on the slot sequence and is not proved. With
-``early_store.patch`` the lane still holds the finger for at least the first four cycles of its result, while the
-slot stores it through the context port, so only a result that waits four cycles or more is frozen. No result in
-the fourteen runs waits more than one cycle (same monitor). A third patch, not kept, whose gate follows only
-``running``, freezes every result, and both runs fail on it (``BENCH FAIL unexpected ACK decision``), so the runs
-do catch a result that is frozen from its first cycle. ``make gating-bad`` fails, and neither ``make signoff`` nor
-CI runs it.
+the same lines for ``together`` and ``behind``, on each patch. In this RTL a slot stays in ``POST`` until its
+result has been taken, so the lane holds a finger in every cycle in which the result stage runs or holds a valid
+result, and ``lane_gate.patch`` changes no register. A monitor outside the bench saw no cycle to the contrary in
+any of the fourteen runs, and all of them pass with the patch. The argument rests on the slot sequence and is not
+proved. With ``early_store.patch`` the lane still holds the finger for at least the first four cycles of its
+result, while the slot stores it through the context port, so only a result that waits four cycles or more is
+frozen. No result in the fourteen runs waits more than one cycle (same monitor), nor in ``behind`` or ``header`` (a
+monitor of the same kind). A third patch, not kept, whose gate follows only ``running``, freezes every result, and
+both runs fail on it (``BENCH FAIL unexpected ACK decision``), so the runs do catch a result that is frozen from
+its first cycle. ``make gating-bad`` fails, and neither ``make signoff`` nor CI runs it.
 
 ``tests/four_state/run.sh`` simulates the RTL in Icarus with four-state values and fails when ``cfg_ready`` or
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves

@@ -134,8 +134,8 @@ Open, with figures:
 - The latency check runs outside the sign-off bench, because that bench may not reach inside the design, and it
   bounds only results that meet no other request.
 - The gating check's bad input is not caught. No run can make a result wait more than one cycle at the result
-  sender, so a lane gate that follows only whether the lane holds a finger passes both runs, and `make signoff` and
-  CI leave `gating-bad` out (verification chapter).
+  sender, so a lane gate that follows only whether the lane holds a finger passes every run of waiting lanes, and
+  `make signoff` and CI leave `gating-bad` out (verification chapter).
 - The flow and the views use the platform's cell Liberty, revision 0.1.3, and flat timing the kit's 0.1.4, which
   reads up to 0.16 ns slower on the top's weakly driven paths (record flat-liberty).
 - The top's sign-off times each partition by its Liberty view, an abstract model, so the top's own slack figures
