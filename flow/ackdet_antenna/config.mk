@@ -24,5 +24,6 @@ export MAX_ROUTING_LAYER = Metal5
 export SLEW_MARGIN = 40
 
 # clock tree
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/ackdet_antenna/post_cts.tcl
 # Hold at the context memory's data pins lost 0.04 ns from the global-route estimate to extraction.
 export HOLD_SLACK_MARGIN = 0.1
