@@ -86,6 +86,11 @@ pointer whose data is held until the pointer has crossed. SRAM read data at the 
 inputs need 0.85 to 1.05 ns of hold at the slow corner, so the clock tree clocks each SRAM about 0.8 ns ahead of
 the registers around it, which also gives the read path that much more time.
 
+In the partition the tree builder puts the clock gates on one tree and the free registers on another, and balances
+the two with delay buffers ahead of the free registers' root. Those buffers would clock every port register later
+than in release 1.0, so ``flow/ackdet_antenna/post_cts.tcl`` removes them, and the gated registers, later by that
+delay, are covered by hold repair (record partition-g1).
+
 The top's register tree is built in four steps, all in ``flow/ackdet/post_cts.tcl`` and the scripts it sources.
 The tree builder spreads one H-tree over the bounding box of every top register, balanced against the partitions'
 clock insertion from their views; its taps stand in the east column. The H-tree's upper levels fall over the
