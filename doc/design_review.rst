@@ -171,7 +171,9 @@ those of that release.
      - serious
      - The port registers of each level keep release 1.0's clock arrival within 0.1 ns at the slow and fast
        corners. Each gate is tapped where its own delay replaces a buffer stage, and the delay that balancing
-       needs goes on the gated branches only.
+       needs goes on the gated branches only. As built, the gates are tapped where the tree builder puts them,
+       and the partition's flow removes the balancing delay that the tree builder puts ahead of the free
+       registers, so the gated registers carry the difference (record partition-g1).
      - record release-1.1: the port-register clock arrivals of both levels beside release 1.0's, and flat timing
        with hold at the fast corner on the links and the boundary scan chains
    * - G2
@@ -198,8 +200,9 @@ those of that release.
      - A lane's gate is enabled while the lane holds a finger or any of its stages holds a valid result. As
        built, the lane has no gate of its own: each stage has a gate whose enable is exactly its registers' load
        condition, so a waiting result is never frozen.
-     - bench runs ``single`` (one finger on a lane) and ``together`` (both lanes of a partition finishing
-       together), as extra bench runs on the RTL and on the netlists of both levels, and the gating check
+     - bench runs ``single`` (one finger on a lane), ``together`` (both lanes of a partition finishing
+       together) and ``behind`` (a waiting result that alone decides its user), as extra bench runs on the RTL,
+       ``single`` and ``together`` also on the netlists of both levels, and the gating check
        (``tests/gating/run.sh``). The bench cannot take a link's last credit, so a result waits at most one
        cycle (verification chapter).
    * - G5
