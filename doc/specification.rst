@@ -327,6 +327,9 @@ A partition holds 51 gates over 1,840 of its 2,948 flops, and the top 213 gates 
      - 12
      - ``buffer_write``
 
+Every group in this table but the SRAM read data, the configuration entries and the result sender's words has an
+asynchronous reset, so its gate is also open while ``rst_n`` is low.
+
 .. list-table:: Gated groups of the top
    :header-rows: 1
 

@@ -44,9 +44,9 @@ formal-sources:
 	$(formal_mutate) $(FORMAL_RTL)/common/sram_64x64.sv $(formal_work)/mutants/sram_64x64_pending_inverted.sv \
 	  ".enable      (read_pending)," ".enable      (!read_pending)," sram_64x64
 	$(formal_mutate) $(FORMAL_RTL)/antenna/lane_post.sv $(formal_work)/mutants/lane_post_step_inverted.sv \
-	  ".enable      (running && step == 3'd0)," ".enable      (running && step != 3'd0)," lane_post
+	  ".enable      ((running && step == 3'd0) || !rst_n)," ".enable      ((running && step != 3'd0) || !rst_n)," lane_post
 	$(formal_mutate) $(FORMAL_RTL)/antenna/lane_post.sv $(formal_work)/mutants/lane_post_running_inverted.sv \
-	  ".enable      (running && step == 3'd0)," ".enable      (!running && step == 3'd0)," lane_post
+	  ".enable      ((running && step == 3'd0) || !rst_n)," ".enable      ((!running && step == 3'd0) || !rst_n)," lane_post
 	$(formal_mutate) $(FORMAL_RTL)/antenna/finger_lane.sv $(formal_work)/mutants/finger_lane_load_any_slot.sv \
 	  "ctx_load_valid && ctx_load_index && load_slot == s;" "ctx_load_valid && ctx_load_index;"
 	$(formal_mutate) $(FORMAL_RTL)/antenna/context_port.sv $(formal_work)/mutants/context_port_read_every_lane.sv \

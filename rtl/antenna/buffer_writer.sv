@@ -35,7 +35,7 @@ module buffer_writer (
 
   clock_gate u_gate_position (
     .clk         (clk),
-    .enable      (buffer_write),
+    .enable      (buffer_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );

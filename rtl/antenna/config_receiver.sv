@@ -75,7 +75,7 @@ module config_receiver (
 
   clock_gate u_gate_entry_valid (
     .clk         (clk),
-    .enable      (pop != link_valid),
+    .enable      ((pop != link_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_valid_clk)
   );

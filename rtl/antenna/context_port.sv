@@ -185,7 +185,7 @@ module context_port #(
   // sweep address
   clock_gate u_gate_sweep (
     .clk         (clk),
-    .enable      (sweep_active),
+    .enable      (sweep_active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sweep_clk)
   );
@@ -201,7 +201,7 @@ module context_port #(
   // second access of a pair
   clock_gate u_gate_second (
     .clk         (clk),
-    .enable      (!sweep_active && !second_pending),
+    .enable      ((!sweep_active && !second_pending) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );

@@ -190,7 +190,7 @@ module finger_lane (
     // slot_ready so that it stays two levels deep
     clock_gate u_gate_read (
         .clk         (clk),
-        .enable      (buffer_read ? !buffer_busy : |slot_ready),
+        .enable      ((buffer_read ? !buffer_busy : |slot_ready) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );

@@ -61,7 +61,7 @@ module lane_context (
     // code registers
     clock_gate u_gate_pn (
         .clk         (clk),
-        .enable      (load_word0 || step),
+        .enable      ((load_word0 || step) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (pn_clk)
     );
@@ -81,7 +81,7 @@ module lane_context (
 
     clock_gate u_gate_long_code (
         .clk         (clk),
-        .enable      (load_word1 || step),
+        .enable      ((load_word1 || step) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (long_code_clk)
     );

@@ -86,7 +86,7 @@ module lane_despread (
 
     clock_gate u_gate_previous (
         .clk         (clk),
-        .enable      (word_valid),
+        .enable      (word_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (previous_clk)
     );
@@ -101,7 +101,7 @@ module lane_despread (
 
     clock_gate u_gate_align (
         .clk         (clk),
-        .enable      (pair_step),
+        .enable      (pair_step || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (align_clk)
     );
@@ -151,7 +151,7 @@ module lane_despread (
 
     clock_gate u_gate_pair (
         .clk         (clk),
-        .enable      (align_valid),
+        .enable      (align_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (pair_clk)
     );
@@ -185,7 +185,7 @@ module lane_despread (
     // finger can start and overwrite them
     clock_gate u_gate_sums (
         .clk         (clk),
-        .enable      (pair_valid),
+        .enable      (pair_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (sums_clk)
     );

@@ -78,7 +78,7 @@ module lane_post (
 
     clock_gate u_gate_scaled (
         .clk         (clk),
-        .enable      (start),
+        .enable      (start || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (scaled_clk)
     );
@@ -103,7 +103,7 @@ module lane_post (
 
     clock_gate u_gate_estimate (
         .clk         (clk),
-        .enable      (running && step == 3'd0),
+        .enable      ((running && step == 3'd0) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (estimate_clk)
     );
@@ -135,7 +135,7 @@ module lane_post (
 
     clock_gate u_gate_operand (
         .clk         (clk),
-        .enable      (running),
+        .enable      (running || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (operand_clk)
     );
@@ -176,7 +176,7 @@ module lane_post (
 
     clock_gate u_gate_product (
         .clk         (clk),
-        .enable      (running && step >= 3'd1),
+        .enable      ((running && step >= 3'd1) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (product_clk)
     );
@@ -192,7 +192,7 @@ module lane_post (
     // products pair up as i then q
     clock_gate u_gate_total (
         .clk         (clk),
-        .enable      (running && step >= 3'd2),
+        .enable      ((running && step >= 3'd2) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (total_clk)
     );
@@ -208,7 +208,7 @@ module lane_post (
     // energies
     clock_gate u_gate_pilot_energy (
         .clk         (clk),
-        .enable      (running && step == 3'd4),
+        .enable      ((running && step == 3'd4) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (pilot_energy_clk)
     );
@@ -223,7 +223,7 @@ module lane_post (
 
     clock_gate u_gate_noise_energy (
         .clk         (clk),
-        .enable      (running && step == 3'd6),
+        .enable      ((running && step == 3'd6) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (noise_energy_clk)
     );
