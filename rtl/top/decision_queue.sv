@@ -35,8 +35,9 @@ module decision_queue (
   logic        write_at_next;
   logic        settled;
   logic [22:0] incoming;
-  logic [22:0] group_choice [8];
-  logic [22:0] group_entry [8];
+  // packed, so that the group registers keep one name each from the RTL to the netlist
+  logic [7:0][22:0] group_choice;
+  logic [7:0][22:0] group_entry;
   logic [22:0] next_entry;
   logic [23:0] shown;
 
