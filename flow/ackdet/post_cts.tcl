@@ -76,6 +76,27 @@ proc clock_root {net} {
     return ""
 }
 
+# The clock gate or port at the head of a tree net, through buffers only. A register may only move to a net of its
+# own gate's subtree, or of the free tree if it has no gate, since any other net changes when it loads.
+proc clock_domain {net} {
+    for {set depth 0} {$depth < 80} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$inst findITerm X] eq "NULL" || [$input getNet] eq "NULL"} {
+            return [$inst getName]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc clock_arrival {inst} {
     return [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
 }
@@ -135,10 +156,14 @@ dict for {root registers} $port_registers {
             continue
         }
         set register [dict get $registers $name]
+        set domain [clock_domain [[$register findITerm CLK] getNet]]
         lassign [$register getLocation] x y
         set best {}
         foreach tap $taps {
             lassign $tap net time
+            if {[clock_domain $net] ne $domain} {
+                continue
+            }
             # the kit's fanout limit of 8 holds on clock nets too, branches already added included
             if {$time > $mean - 0.05 || $time < $mean - 0.6 || [llength [$net getITerms]] > 8} {
                 continue
