@@ -196,6 +196,33 @@ dict for {root registers} $port_registers {
         utl::report [format "cts: %s at %.3f ns gets a branch from %s (%.3f ns), %.0f um away" \
             $name $arrival [$net getName] $time [expr {$distance / double([$block getDbUnitsPerMicron])}]]
     }
+
+    # early port registers
+    # A register too far ahead of the mean, such as the decision port's registers beside the tree's root, gets
+    # buffers of its own in front of its clock pin until it is within half the limit of the mean.
+    dict for {name arrival} $arrivals {
+        if {$mean - $arrival < $::env(PORT_SKEW_LIMIT)} {
+            continue
+        }
+        set register [dict get $registers $name]
+        set clock_pin [$register findITerm CLK]
+        set added 0
+        while {$mean - [clock_arrival $register] > $::env(PORT_SKEW_LIMIT) / 2.0 && $added < 4} {
+            set old [$clock_pin getNet]
+            set delayed [odb::dbNet_create $block "${name}_clock_delay_[incr added]"]
+            $delayed setSigType CLOCK
+            $clock_pin disconnect
+            $clock_pin connect $delayed
+            set buffer [odb::dbInst_create $block $branch_buffer "${name}_clock_delay_buffer_$added"]
+            [$buffer findITerm A] connect $old
+            [$buffer findITerm X] connect $delayed
+            $buffer setLocation {*}[$register getLocation]
+            $buffer setPlacementStatus PLACED
+            estimate_parasitics -placement
+        }
+        utl::report [format "cts: %s at %.3f ns, early, gets %d buffers, now at %.3f ns" \
+            $name $arrival $added [clock_arrival $register]]
+    }
 }
 
 detailed_placement
