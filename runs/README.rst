@@ -514,3 +514,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      -
      - 36,248 (clock tree stage)
      - 7,613,578 (die)
+   * - partition-g1
+     - 96b7901
+     - ``ackdet_antenna``
+     - variant ``g1`` in the working build, without the balancing delay ahead of the register tree: SIGNOFF PASS, port registers within G1 (record partition-g1)
+     - +1.074 (signoff)
+     - 0.00
+     - +0.037 (signoff)
+     - 0
+     - 0
+     - 21,284 (sign-off's count)
+     - 1,307,010 (die)
+   * - gated-top-1
+     - 1731ed6
+     - ``ackdet``
+     - clean checkout to GDS and sign-off: SIGNOFF FAIL on gatesim, equiv, rtl and clocks; goals met (record gated-top-1)
+     - +0.590 (signoff)
+     - 0.00
+     - +0.037 (signoff)
+     - 0
+     - 0
+     - 37,157 (sign-off's count)
+     - 7,613,578 (die)
