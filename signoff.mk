@@ -16,9 +16,9 @@ ci-early-top:
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
 SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state latency gating \
-	survivors
+	survivors random-start
 .PHONY: flat-timing flat-timing-bad budget-table budget-rule scan-shift check-targets four-state latency gating gating-bad handoff
-.PHONY: survivors
+.PHONY: survivors random-start random-start-bad
 
 # flat timing reads the netlists and parasitics that the two sign-off runs exported from the final layouts
 FLAT = build/own_checks/flat
@@ -119,6 +119,18 @@ gating-bad:
 SURVIVORS = build/own_checks/survivors
 survivors:
 	SURVIVORS_WORK=$(SURVIVORS) tests/survivors/run.sh
+
+# every bench run from three random starts and from all ones, on the RTL, and the same runs with the reset term taken
+# out of gate enables, where a run must end in BENCH FAIL
+RANDOM_START = build/own_checks/random_start
+random-start:
+	RANDOM_START_WORK=$(RANDOM_START)/rtl tests/random_start/run.sh
+
+random-start-bad:
+	mkdir -p $(RANDOM_START)
+	! RANDOM_START_WORK=$(RANDOM_START)/bad tests/random_start/run.sh --bad > $(RANDOM_START)/bad.log
+	grep ': BENCH FAIL' $(RANDOM_START)/bad.log
+	@echo "the random starts catch gate enables without their reset term"
 
 # antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and a bad input
 # (an SRAM input with 300 um of Metal2 and nothing else) that must fail. make signoff leaves it out, because the

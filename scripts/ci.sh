@@ -32,6 +32,8 @@ step latency-bad bash -c 'tests/latency/run.sh --bad | tee /dev/stderr | grep -q
 # gating-bad is left out while both of its patches pass (Verification, Known weaknesses)
 step gating tests/gating/run.sh
 step survivors tests/survivors/run.sh
+step random-start tests/random_start/run.sh
+step random-start-bad make random-start-bad
 step budget-rule make budget-rule
 step antenna-strict-bad make antenna-strict-bad
 step proofs make proofs
