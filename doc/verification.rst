@@ -464,6 +464,47 @@ netlists of both levels, with ``test_mode`` and ``scan_en`` at 1, and compares w
 routed top, 17,932 scan flops with the partitions', pass on signoff-top-8, and its ``--bad`` mode cuts a chain and
 must fail.
 
+``tests/random_start/run.sh`` builds the whole RTL and the testbench in Verilator, with the kit gate's model and
+the SRAM models, and runs every bench run from four starting states: random values on seeds 1, 2 and 3
+(``+verilator+rand+reset+2 +verilator+seed+N``) and all ones (``+verilator+rand+reset+1``). Every one of the 48 runs
+must end in ``BENCH PASS``. The bench and sign-off's bench start from zeros, while sign-off's gate-level simulation
+starts the partition's RTL from random values. A partition reset that is low from the first instant then has no
+falling edge, and a register with an asynchronous reset behind a gate that is shut during reset keeps its random
+value. On the RTL all 48 runs pass in 2 min 37 s, four at a time. ``make random-start`` runs the check, and
+``make signoff`` and CI run it too.
+
+Its ``--bad`` mode applies ``tests/random_start/no_reset_term.patch`` to a copy of the RTL, which removes
+``|| !rst_n`` from the enables of ``u_gate_entry_valid`` in ``config_receiver``, ``u_gate_sweep`` in
+``context_port`` and the seven gates of ``lane_post``. The check must then fail with at least one run in
+``BENCH FAIL``. ``make random-start-bad`` passes only then, and CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - RTL
+     - ``no_reset_term.patch``
+   * - seed 1
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - seed 2
+     - 12 of 12 pass
+     - ``workload`` fails
+   * - seed 3
+     - 12 of 12 pass
+     - ``workload``, ``channels``, ``resets``, ``reconfig``, ``burst`` and ``order`` fail
+   * - all ones
+     - 12 of 12 pass
+     - 12 of 12 pass
+
+With the patch, 7 of the 48 runs fail, in 2 min 7 s to 2 min 32 s. On seed 3 ``burst`` ends with ``BENCH FAIL user 0
+group 0 result count 150, expected 160 to 160``. A monitor outside the bench, run with ``order`` on seed 3, shows
+the reset of ``u_antenna3`` low from the start and never falling, and its ``entry_valid`` still ``10001100`` when
+the reset is released. From all ones every partition reset falls at time 0, so that start catches nothing here. All
+seven failures come from ``u_gate_entry_valid``. A patch of that gate alone fails the same seven runs with the same
+lines, and a patch of the other eight gates alone passes all 48, so the check does not cover a missing reset term at
+``u_gate_sweep`` or in ``lane_post``.
+
 ``scripts/antenna_strict.py`` (``make antenna-strict``) runs a copy of the kit's antenna deck, written at run time,
 in which a metal counts toward a gate's cumulative ratio until a diffusion joins the net at that metal, on both
 levels' GDS. It fails on any marker, on a deck edit that does not match exactly once, on a KLayout error, on a

@@ -173,7 +173,7 @@ packages it needs and checks that the rest is present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the gating check on the RTL, the survivors check, the budget revision's rule on the committed flat results, the strict antenna check's bad input, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the gating check on the RTL, the survivors check, the random-start check and its bad input, the budget revision's rule on the committed flat results, the strict antenna check's bad input, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
 | `make proofs`, `make proofs-bad` | the equivalence proofs of `formal/`, and the non-equivalent mutants that each must reject |
 | `make eco-top` | an ECO round on the routed top from its sign-off parasitics, with the edits of `flow/ackdet/eco.tcl`, routed and finished as the flow variant `eco` (after `make signoff`) |
@@ -181,6 +181,7 @@ packages it needs and checks that the rest is present.
 | `make latency` | the result latency check on the RTL and on the synthesized and final netlists of both levels, and its delayed-write build (after `make signoff`) |
 | `make gating`, `make gating-bad` | the extra bench's runs of waiting lanes on the RTL, in which a lane must stay idle after a result that waited at the result sender, and the two lane-gate patches that each of those runs must catch (`gating-bad` fails today, see the open list) |
 | `make survivors` | the two mutants in gating logic that survived the top's draw, each applied to a copy of the RTL, where the extra bench run written for it (`behind`, `header`) must fail, while both runs pass on the RTL |
+| `make random-start`, `make random-start-bad` | every bench run on the RTL from three random starts and from all ones, each of which must pass, and a patch that removes the reset term from gate enables, with which a run must fail |
 | `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; the top fails it on one gate, see the open list) |
 | `make module-sizes` | the per-module sizing tables of the floorplan chapter (`doc/module_sizes.rst`) from the synthesized netlists |
 | `make liberty-view` | every partition pin of the four instances timed on the partition's Liberty view as the top's sign-off times it, beside flat timing on both cell library revisions, with the comparison's bad inputs (after `make signoff`; release-1 fails it, see the open list) |
