@@ -536,3 +536,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0
      - 37,157 (sign-off's count)
      - 7,613,578 (die)
+   * - release-1.1-2
+     - 9481743, top from 7114eed
+     - ``ackdet_antenna``
+     - clean checkout, ``make -j2 signoff``: SIGNOFF PASS, goals met, port registers within G1 (record release-1.1-2)
+     - +1.462 (signoff)
+     - 0.00
+     - +0.031 (signoff)
+     - 0
+     - 0
+     - 21,537 (sign-off's count)
+     - 1,307,010 (die)
+   * - release-1.1-2
+     - 7114eed
+     - ``ackdet``
+     - clean checkout: stopped in the clock tree stage, where hold repair stalled on one scan input and ran out of buffers (RSZ-0060) (record release-1.1-2)
+     - -
+     -
+     - -0.122 (clock tree stage)
+     -
+     -
+     -
+     - 7,613,578 (die)

@@ -1,0 +1,89 @@
+release-1.1-2: the fixed RTL from a clean checkout; partition signed off, top stopped in the clock tree stage
+=============================================================================================================
+
+Commit 9481743 was cloned into an empty folder with its own empty build folder, and ``make -j2 signoff
+SIGNOFF_ARGS=--record RUN_NAME=release-1.1`` started there at 23:31 UTC, at 8 flow threads and 6 for each sign-off
+run. Before the top's stages began, the clone was brought to commit 7114eed, which changes only the top's clock
+tree script (early port registers). The build carries the partition RTL with the reset term in every gated
+group's enable, the packed decision queue, the partition flow without the balancing delay ahead of the register
+tree (record partition-g1) and the top's clock tree fixes of record gated-top-1.
+
+Partition
+---------
+
+Sign-off passed::
+
+    SIGNOFF PASS ackdet_antenna: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0 (release-1)
+     - first 1.1 build (release-1.1)
+     - release-1.1-2
+   * - power at the typical corner
+     - 33.75 mW
+     - 24.27 mW
+     - 24.32 mW (goal 27.0)
+   * - power split: clock, flops, SRAMs, other logic
+     - 12.94, 12.43, 6.59, 1.79 mW
+     - 9.03, 7.24, 6.57, 1.43 mW
+     - 9.06, 7.23, 6.58, 1.44 mW
+   * - cells as placed, sign-off's count
+     - 24,093
+     - 21,259
+     - 21,537 (goal 22,150)
+   * - synthesized cells, cell area
+     - 20,880, 392,756 um2
+     - 17,272, 381,378 um2
+     - 17,286, 384,341 um2
+   * - setup, hold
+     - +0.957 ns, +0.081 ns
+     - +1.111 ns, +0.055 ns
+     - +1.462 ns, +0.031 ns
+   * - port-register arrival, slow and fast
+     - 1.520 ns, 0.664 ns
+     - 1.642 ns, 0.713 ns
+     - 1.612 ns, 0.700 ns
+   * - port-register skew, slow corner
+     - 0.030 ns
+     - 0.136 ns
+     - 0.173 ns
+
+The port registers arrive 0.092 ns later at the slow corner and 0.036 ns later at the fast corner than in release
+1.0, within G1's 0.1 ns.
+
+Top
+---
+
+The top's clock tree stage stopped in its first hold repair::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 5903 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The repair started from 6,815 hold endpoints at -0.454 ns and reached -0.122 ns on
+``u_combiner.u_power_state.read_data[8]$_DFF_P_/SCD`` by iteration 580, then added buffers elsewhere for 6,000
+more iterations without moving it. The stage was run again on the same placement with the report added. The path
+is a scan hop from ``u_combiner.older_power[8]``, clocked at 1.67 ns at the fast corner from the late-leaf branch,
+to the SRAM wrapper's read data register, clocked about 0.5 ns later behind its gate, through the one delay cell
+that the repair had placed (``hold17541``, 0.25 ns)::
+
+    1.67 ^ u_combiner.older_power[8]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    1.80 v u_combiner.older_power[8]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    2.05 v hold17541/X (sg13g2_dlygate4sd3_1)
+    2.05 v u_combiner.u_power_state.read_data[8]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+          -0.12   slack (VIOLATED)
+
+The same stage on the placement of record gated-top-1, with this build's partition views, converged with 2,230
+hold buffers, so the stall depends on which registers the scan chain joins, which the new placement changed.
+
+Two further tries on the same placement were not committed. Delay cells placed ahead of the stage's repair on the
+13 scan inputs whose hold was below -0.3 ns brought every hold path to +0.032 ns or better, but the repair then
+stalled on ``u_combiner.u_power_state.read_data[2]$_DFF_P_/SCD`` at +0.032 ns against its 0.2 ns margin and ran
+out of buffers in the same way (5,911 hold buffers). The same cells also given to every scan input of an SRAM
+wrapper's read data register with hold below 0.25 ns found none at that point in the stage, and the run ended
+alike. Why the repair places no further delay at that scan input was not found. The top therefore has no layout
+from this build, and ``make handoff``, flat timing, the strict antenna reading of the top and the release run were
+not run.
