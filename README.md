@@ -11,11 +11,12 @@ power-control decision per user every 1.25 ms.
 
 **Status: release 1.0 is the last release signed off at both levels; release 1.1 is signed off for the
 partition only.** Release 1.0 is commit 1021a13 (tag `v1.0`), signed off from a clean checkout at both levels and
-under `signoff run --release` (run release-1). Release 1.1 gates the core clock by register group. Its clean-checkout
-build of commit 297d7ed (run release-1.1) signed off the partition, also under `--release`, with power 24.27 mW
-(release 1.0: 33.75 mW), 21,259 cells as placed and a die of 1,307,010 um2. The top's build stopped at global route,
-where hold repair did not converge, so the top has no layout from the gated RTL, and no tag `v1.1` was set. The
-list of open items (`signoff/pending`) is empty.
+under `signoff run --release` (run release-1). Release 1.1 gates the core clock by register group. Its latest
+clean-checkout build (run release-1.1-2) signed off the partition with 24.32 mW (release 1.0: 33.75 mW), 21,537
+cells as placed and a die of 1,307,010 um2. The gated top has been routed and signed off once (run gated-top-1),
+with 125.84 mW and 37,157 cells, but failed four checks, whose causes are fixed in the RTL and the flow since. The
+build with those fixes stopped in the top's clock tree stage, so the top is not signed off, and no tag `v1.1` was
+set. The list of open items (`signoff/pending`) is empty.
 
 ![the routed, gated partition](runs/ackdet_antenna_gated_route.png)
 
@@ -52,41 +53,57 @@ as signed off.
 
 The RTL gates the core clock by register group: 51 gates in each partition over 1,840 of its 2,948 flops, and 213 in
 the top over 4,821 of its 6,303 (the specification's clocking section). Each gate is the kit's `sg13g2_slgcp_1`
-behind `rtl/common/clock_gate.sv`, its enable is exactly the load condition of its group, and its test enable is
-`scan_en`. Port registers, synchronizers, SRAM clocks and the `radio_clk` domain stay on the free tree. Every bench
-run passes on the RTL with the same output as release 1.0, the two new cases `single` and `together` among them
-(an extra bench, since the bench holds twelve runs), with a result latency of 6 cycles. The flow traces clocks
-through the gates in scan stitching and in the floorplan check, and splits clock buffers that the tree builder
-leaves over the fanout limit. The partition's outline was derived again from the gated netlist and placed at 52.4%
-(record outline-2), and the top's outline follows from it (2,198.88 x 3,462.48 um).
+behind `rtl/common/clock_gate.sv`, its enable is exactly the load condition of its group, or reset for a group with
+an asynchronous reset, and its test enable is `scan_en`. Port registers, synchronizers, SRAM clocks and the
+`radio_clk` domain stay on the free tree. Every bench run passes on the RTL with the same output as release 1.0,
+the new cases `single`, `together`, `behind` and `header` among them (an extra bench, since the bench holds twelve
+runs), with a result latency of 6 cycles, and every run also passes from random starts (`make random-start`). The
+flow traces clocks through the gates in scan stitching and in the floorplan check, splits clock buffers that the
+tree builder leaves over the fanout limit, removes the tree builder's balancing delay ahead of the partition's free
+registers, keeps the top's tree out of the channels between partitions while it is built, and moves a port
+register only within its own gate's subtree. The partition's outline was derived again from the gated netlist and
+placed at 52.4% (record outline-2), and the top's outline follows from it (2,198.88 x 3,462.48 um).
 
-| Figure, partition | Release 1.0 | Release 1.1 (run release-1.1) |
+| Figure, partition | Release 1.0 (release-1) | Release 1.1 (release-1.1-2) |
 |---|---|---|
-| power, typical corner, workload | 33.75 mW | 24.27 mW (target 27.0) |
-| cells as placed, sign-off's count | 24,093 | 21,259 (target 22,150) |
+| power, typical corner, workload | 33.75 mW | 24.32 mW (target 27.0) |
+| power: clock network, flops, SRAMs, other logic | 12.94, 12.43, 6.59, 1.79 mW | 9.06, 7.23, 6.58, 1.44 mW |
+| cells as placed, sign-off's count | 24,093 | 21,537 (target 22,150) |
 | die | 1,368,954 um2 | 1,307,010 um2 |
-| setup, hold | +0.957 ns, +0.081 ns | +1.111 ns, +0.055 ns |
-| port-register clock arrival, slow and fast | 1.520 ns, 0.664 ns | 1.642 ns, 0.713 ns |
+| setup, hold | +0.957 ns, +0.081 ns | +1.462 ns, +0.031 ns |
+| port-register clock arrival, slow and fast | 1.520 ns, 0.664 ns | 1.612 ns, 0.700 ns (G1: within 0.1 ns) |
 
-Closed in release 1.1: the partition signed off under the release bars with the release's power and cell goals
-judged; the review cases G1 to G5 entered with their covering runs (design review); the budget chapter names the
-run that made its flat results, so a build leaves the checkout unchanged; the antenna areas stated as the views hold
+| Figure, top with four partitions | Release 1.0 (release-1) | Gated top (gated-top-1, not signed off) |
+|---|---|---|
+| power, typical corner, workload | 200.05 mW | 125.84 mW (target 150.0) |
+| cells as placed, sign-off's count | 44,767 | 37,157 (target 41,180) |
+| die | 7,946,049 um2 | 7,613,578 um2 |
+| setup, hold | +0.692 ns, +0.153 ns | +0.590 ns, +0.037 ns |
+| flat timing, func: setup at slow, hold at fast | +0.529 ns, +0.075 ns | +0.401 ns, +0.039 ns |
+
+Closed in release 1.1: the partition signed off from a clean checkout with the release's power and cell goals
+judged and its port registers within G1 (record release-1.1-2); the review cases G1 to G5 entered with their
+covering runs (design review); the top's clock trunk that routed around the partitions (record top-trunk); the
+reset term missing from 18 of the partition's gate enables, which left gated registers unreset in simulation from
+a random start (record gated-top-1); a port register re-hung outside its gate's subtree; the two mutants that
+survived in gating logic, now caught by `behind` and `header` (`make survivors`); the budget chapter names the run
+that made its flat results, so a build leaves the checkout unchanged; the antenna areas stated as the views hold
 them; the partition's Liberty view compared with flat timing on every port path (record flat-liberty-2); the
 equivalence proofs carried over to the gated RTL. Release 1.1 carries no hand-off change: the hand-off views of
-record handoff-2 were not rebuilt, since the top has no layout.
+record handoff-2 were not rebuilt, since the top is not signed off.
 
 Open in release 1.1:
 
-- The top's release build stopped at global route. Hold repair left `g_link[0].u_result_receiver.link_data[10]`
-  at -0.304 ns and made no progress from iteration 600 to 790; the same path read +0.233 ns at the end of the clock
-  tree stage. On global routes one trunk net ahead of the top's whole register tree is 0.37 ns slower than on
-  the placement estimate, so every top register is clocked about 0.5 ns later against the partitions. The top therefore has no routed layout, sign-off, flat timing, hand-off views or strict antenna
-  reading from the gated RTL, and its power (150 mW) and cell (41,180) targets are not judged. At the clock tree
-  stage it held 36,487 cells as placed against 44,590 in release 1.0's build (record release-1.1).
-- The partition's port registers arrive 0.122 ns later than in release 1.0 at the slow corner, against the 0.1 ns
-  that G1 allows (0.049 ns at the fast corner). The top's port registers arrive about 0.2 ns later on the
-  placement estimate. The tree builder's own balancing puts delay ahead of the free registers.
-- The gating check's bad input is not caught (see the open list below).
+- The top is not signed off. Its one routed build (gated-top-1, before the fixes) failed the gate-level
+  simulation, the two equivalence checks and the port skew by 5 ps. The build with the fixes (release-1.1-2)
+  stopped in the top's clock tree stage: the hold repair stalled on one scan input beside a user-state SRAM and ran
+  out of buffers (RSZ-0060), and two tries that placed delay cells ahead of it moved the stall to another scan
+  input of the same SRAM wrapper, at +0.032 ns against the 0.2 ns margin. So the top has no sign-off, flat timing,
+  hand-off views, strict antenna reading or `--release` run from the fixed RTL, and tag `v1.1` is not set.
+- The partition under `--release`, flat timing on the trial clock trees before the outline was frozen, and the
+  regenerated per-module sizing tables were not run in this release.
+- The gating check's bad input is not caught (see the open list below), and the random-start check's bad input is
+  caught at one of its nine gates only (verification chapter).
 
 ## Release 1.0
 
