@@ -52,7 +52,19 @@ Sign-off passed::
      - 0.173 ns
 
 The port registers arrive 0.092 ns later at the slow corner and 0.036 ns later at the fast corner than in release
-1.0, within G1's 0.1 ns.
+1.0, within G1's 0.1 ns. ``signoff run --release`` on the same build passed as well::
+
+    SIGNOFF PASS ackdet_antenna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The strict antenna reading of this GDS (``scripts/antenna_strict.py``, as ``make antenna-strict`` runs it) found
+markers, where the first 1.1 build's partition had none::
+
+    ANTENNA STRICT FAIL: ackdet_antenna: 24 markers on 6 gate shapes (Ant.b_Metal4, Ant.b_Metal5,
+    Ant.b_TopMetal1, Ant.b_TopMetal2), worst cumulative ratio 260.3
+
+All six gate shapes lie inside the lane 0 sample buffer's SRAM (``g_lane[0].u_buffer.u_macro``, around x = 399 to
+422 um, y = 710 to 721 um), behind input pins whose nets this layout routes. Sign-off's antenna check and the kit's
+deck pass them. The pins were not traced further.
 
 Top
 ---
@@ -84,6 +96,15 @@ Two further tries on the same placement were not committed. Delay cells placed a
 stalled on ``u_combiner.u_power_state.read_data[2]$_DFF_P_/SCD`` at +0.032 ns against its 0.2 ns margin and ran
 out of buffers in the same way (5,911 hold buffers). The same cells also given to every scan input of an SRAM
 wrapper's read data register with hold below 0.25 ns found none at that point in the stage, and the run ended
-alike. Why the repair places no further delay at that scan input was not found. The top therefore has no layout
+alike. On the database of that try the path reads::
+
+    1.878 ^ u_combiner.older_power[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    2.006 v u_combiner.older_power[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    2.255 v hold17543/X (sg13g2_dlygate4sd3_1)
+    2.255 v u_combiner.u_power_state.read_data[2]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+
+so the repair stops after the one delay cell of its own that drives the scan input. Why it places no further
+delay there was not found. A step that gives such scan inputs their delay cells after the SRAM branches and before
+the repair, inside the shared tree script, would rebuild the partition too, and was left for the next build. The top therefore has no layout
 from this build, and ``make handoff``, flat timing, the strict antenna reading of the top and the release run were
 not run.

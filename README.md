@@ -100,8 +100,11 @@ Open in release 1.1:
   out of buffers (RSZ-0060), and two tries that placed delay cells ahead of it moved the stall to another scan
   input of the same SRAM wrapper, at +0.032 ns against the 0.2 ns margin. So the top has no sign-off, flat timing,
   hand-off views, strict antenna reading or `--release` run from the fixed RTL, and tag `v1.1` is not set.
-- The partition under `--release`, flat timing on the trial clock trees before the outline was frozen, and the
-  regenerated per-module sizing tables were not run in this release.
+- Flat timing on the trial clock trees before the outline was frozen, and the regenerated per-module sizing
+  tables, were not run in this release. The partition of release-1.1-2 also passed `signoff run --release`.
+- The strict antenna reading of release-1.1-2's partition GDS finds 6 gates over the limit, all inside the lane 0
+  sample buffer's SRAM, with a cumulative ratio of up to 260.3 (the first 1.1 build's partition had none).
+  Sign-off's antenna check and the kit's deck pass them.
 - The gating check's bad input is not caught (see the open list below), and the random-start check's bad input is
   caught at one of its nine gates only (verification chapter).
 
