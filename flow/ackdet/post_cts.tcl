@@ -13,6 +13,50 @@ foreach box $::channel_blockages {
 # estimate times up to 0.7 ns late, so they are buffered before the SRAMs and repair are tuned against them.
 repair_clock_nets -max_wire_length 300
 source $::env(PROJECT_FLOW_DIR)/ackdet/late_leaves.tcl
+
+# scan inputs ahead of each hold repair
+# Where a chain joins a register to an SRAM wrapper's read data register, clocked about 0.5 ns later behind its
+# gate, the hold repair placed one delay cell at the scan input and then stalled there, adding buffers elsewhere
+# until it ran out (RSZ-0060, record release-1.1-2). Before each repair of this stage, every scan input whose hold
+# at the fast corner is short of 0.25 ns, the repair's margin and a little more, gets delay cells of its own, one for
+# each 0.25 ns missing.
+proc scan_input_delays {} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set inputs {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -slack_max 0.25 -sort_by_slack] {
+        set scan_pin [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$scan_pin ne "NULL" && [[$scan_pin getMTerm] getName] eq "SCD" && ![dict exists $inputs $scan_pin]} {
+            dict set inputs $scan_pin [get_property $path slack]
+        }
+    }
+    set added 0
+    dict for {scan_pin slack} $inputs {
+        set register [$scan_pin getInst]
+        for {set cell 1} {$cell <= int(ceil((0.25 - $slack) / 0.25))} {incr cell} {
+            set name "[$register getName]_scan_delay_[incr added]"
+            set delayed [odb::dbNet_create $block $name]
+            set old [$scan_pin getNet]
+            $scan_pin disconnect
+            $scan_pin connect $delayed
+            set delay [odb::dbInst_create $block $delay_cell "${name}_cell"]
+            [$delay findITerm A] connect $old
+            [$delay findITerm X] connect $delayed
+            $delay setLocation {*}[$register getLocation]
+            $delay setPlacementStatus PLACED
+        }
+    }
+    utl::report "cts: [dict size $inputs] scan inputs get $added delay cells"
+    detailed_placement
+    estimate_parasitics -placement
+}
+rename repair_timing_helper orfs_repair_timing_helper
+proc repair_timing_helper {args} {
+    scan_input_delays
+    orfs_repair_timing_helper {*}$args
+}
+
 source $::env(PROJECT_FLOW_DIR)/post_cts.tcl
 set block [ord::get_db_block]
 
