@@ -103,7 +103,10 @@ leaf whose registers see the clock more than 0.25 ns after the median (``LATE_LE
 estimate) is moved to a branch of its own, built by quartering those leaves' bounding box, balanced level by level
 and fed from the root trunk through buffers that bring its registers to the median. The two user-state SRAMs then
 get their early branches, and a register on a port path still more than 0.45 ns after the mean gets a buffer of its
-own from a nearby early tree net.
+own from a nearby early tree net of its own gate's subtree, while one more than 0.45 ns ahead of the mean gets
+buffers in front of its clock pin. Before each hold repair of the stage, every scan input whose hold at the fast
+corner is short of 0.25 ns gets delay cells of its own, because the repair stalled on scan inputs into the SRAM
+wrappers' read data registers (record release-1.1-2).
 
 Partition budget
 ----------------
