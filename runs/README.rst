@@ -558,3 +558,14 @@ decap and antenna cells. A record of each run that decided something is beside t
      -
      -
      - 7,613,578 (die)
+   * - release-1.1-2, top second pass
+     - 6c870fb
+     - ``ackdet``
+     - clock tree stage converged with delay cells at the scan inputs; global route stopped on 2 overflows beside ``u_antenna0`` (GRT-0116) (record release-1.1-2)
+     - +0.389 (flow, clock tree stage)
+     - 0.00
+     - +0.200 (clock tree stage)
+     - 2
+     -
+     - 36,758 (clock tree stage)
+     - 7,613,578 (die)

@@ -108,3 +108,31 @@ delay there was not found. A step that gives such scan inputs their delay cells 
 the repair, inside the shared tree script, would rebuild the partition too, and was left for the next build. The top therefore has no layout
 from this build, and ``make handoff``, flat timing, the strict antenna reading of the top and the release run were
 not run.
+
+Top, second pass
+----------------
+
+The top's clock tree script then gained a step that gives every scan input whose fast-corner hold is short of
+0.25 ns delay cells of its own ahead of each hold repair of the stage (commit 6c870fb). The clone was brought to
+that commit and ``make top`` ran again from the clock tree stage::
+
+    cts: 5914 scan inputs get 6316 delay cells
+    [INFO RSZ-0046] Found 1451 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 791 hold buffers.
+    cts: 102 registers at the ports of core_clk, late clock arrival 4.251 to 4.814 ns, mean 4.574 ns
+    cts: 122 scan inputs get 122 delay cells
+
+The stage ended with hold at its 0.2 ns margin and setup on the placement estimate at +0.389 ns against the 0.4 ns
+repair margin, and 36,758 cells as placed (36,248 in gated-top-1's stage). Global routing then ended with two
+overflows and stopped::
+
+    Metal2          142115         69780           49.10%             0 /  1 /  1
+    Metal4          356544        134673           37.77%             0 /  1 /  1
+    Total          1337695        338392           25.30%             0 /  2 /  2
+    Error: global_route.tcl, 121 GRT-0116
+
+Both lie in the gap beside ``u_antenna0`` just below the keep-out's corner (x = 1,699 to 1,764 um,
+y = 2,614 to 2,621 um), among the nets of link 0's result receiver and the scan delay cells placed there. A rerun
+with ``-allow_congestion`` given on the command line also rebuilt the partition's routing, because the setting
+reaches both levels, and was stopped, since it could not finish before the end of this pass. The top therefore has
+no routed layout from the fixed RTL.

@@ -97,9 +97,10 @@ Open in release 1.1:
 - The top is not signed off. Its one routed build (gated-top-1, before the fixes) failed the gate-level
   simulation, the two equivalence checks and the port skew by 5 ps. The build with the fixes (release-1.1-2)
   stopped in the top's clock tree stage: the hold repair stalled on one scan input beside a user-state SRAM and ran
-  out of buffers (RSZ-0060), and two tries that placed delay cells ahead of it moved the stall to another scan
-  input of the same SRAM wrapper, at +0.032 ns against the 0.2 ns margin. So the top has no sign-off, flat timing,
-  hand-off views, strict antenna reading or `--release` run from the fixed RTL, and tag `v1.1` is not set.
+  out of buffers (RSZ-0060). With delay cells given to every scan input short of the hold margin ahead of the
+  repair (commit 6c870fb) the stage converged, and global routing then ended with two overflows in the gap beside
+  `u_antenna0` below the keep-out (GRT-0116). So the top has no routed layout, sign-off, flat timing, hand-off
+  views, strict antenna reading or `--release` run from the fixed RTL, and tag `v1.1` is not set.
 - Flat timing on the trial clock trees before the outline was frozen, and the regenerated per-module sizing
   tables, were not run in this release. The partition of release-1.1-2 also passed `signoff run --release`.
 - The strict antenna reading of release-1.1-2's partition GDS finds 6 gates over the limit, all inside the lane 0
