@@ -15,10 +15,10 @@ under `signoff run --release` (run release-1). Release 1.1 gates the core clock 
 clean-checkout build (run release-1.1-2) signed off the partition with 24.32 mW (release 1.0: 33.75 mW), 21,537
 cells as placed and a die of 1,307,010 um2. The gated top has been routed and signed off once (run gated-top-1),
 with 125.84 mW and 37,157 cells, but failed four checks, whose causes are fixed in the RTL and the flow since. The
-build with those fixes stopped in the top's clock tree stage, so the top is not signed off, and no tag `v1.1` was
-set. The list of open items (`signoff/pending`) is empty.
+build with those fixes stopped in the top's clock tree stage, and after a further step of the flow in global route,
+so the top is not signed off, and no tag `v1.1` was set. The list of open items (`signoff/pending`) is empty.
 
-![the routed, gated partition](runs/ackdet_antenna_gated_route.png)
+![the routed, gated partition of run release-1.1](runs/ackdet_antenna_gated_route.png)
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ placed at 52.4% (record outline-2), and the top's outline follows from it (2,198
 | flat timing, func: setup at slow, hold at fast | +0.529 ns, +0.075 ns | +0.401 ns, +0.039 ns |
 
 Closed in release 1.1: the partition signed off from a clean checkout with the release's power and cell goals
-judged and its port registers within G1 (record release-1.1-2); the review cases G1 to G5 entered with their
+judged and its port registers within G1, also under `signoff run --release` (record release-1.1-2); the review cases G1 to G5 entered with their
 covering runs (design review); the top's clock trunk that routed around the partitions (record top-trunk); the
 reset term missing from 18 of the partition's gate enables, which left gated registers unreset in simulation from
 a random start (record gated-top-1); a port register re-hung outside its gate's subtree; the two mutants that
@@ -102,7 +102,7 @@ Open in release 1.1:
   `u_antenna0` below the keep-out (GRT-0116). So the top has no routed layout, sign-off, flat timing, hand-off
   views, strict antenna reading or `--release` run from the fixed RTL, and tag `v1.1` is not set.
 - Flat timing on the trial clock trees before the outline was frozen, and the regenerated per-module sizing
-  tables, were not run in this release. The partition of release-1.1-2 also passed `signoff run --release`.
+  tables, were not run in this release. The partition's picture above is from run release-1.1.
 - The strict antenna reading of release-1.1-2's partition GDS finds 6 gates over the limit, all inside the lane 0
   sample buffer's SRAM, with a cumulative ratio of up to 260.3 (the first 1.1 build's partition had none).
   Sign-off's antenna check and the kit's deck pass them.
