@@ -52,6 +52,10 @@ export HOLD_SLACK_MARGIN = 0.2
 export LATE_LEAF_LIMIT = 0.25
 # a register on a port path later than this (ns, at the slow corner) after the mean arrival gets its own branch
 export PORT_SKEW_LIMIT = 0.45
+# A register on a port path earlier than this before the mean gets buffers in front of its clock pin. The placement
+# estimate put the decision queue's earliest port register 0.468 ns ahead of the mean, and sign-off 0.505 ns against
+# a limit of 0.5 (record gated-top-1), so the early side keeps a wider margin than the late one.
+export PORT_EARLY_LIMIT = 0.35
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/ackdet/global_route.tcl

@@ -18,14 +18,17 @@ source $::env(PROJECT_FLOW_DIR)/ackdet/late_leaves.tcl
 # Where a chain joins a register to an SRAM wrapper's read data register, clocked about 0.5 ns later behind its
 # gate, the hold repair placed one delay cell at the scan input and then stalled there, adding buffers elsewhere
 # until it ran out (RSZ-0060, record release-1.1-2). Before each repair of this stage, every scan input whose hold
-# at the fast corner is short of 0.25 ns, the repair's margin and a little more, gets delay cells of its own, one for
-# each 0.25 ns missing.
+# at the fast corner is short of 0.1 ns gets delay cells of its own, one for each 0.25 ns short of 0.25 ns, and the
+# repair does the rest. With the threshold at 0.25 ns, 5,914 inputs took 6,316 delay cells, and global route then
+# overflowed by two beside u_antenna0 (release-1.1-2). At 0.1 ns, 1,092 inputs took 1,494 cells, the repair added
+# 5,102 hold buffers, and global route ended with no overflow, +0.330 ns setup and +0.198 ns hold (record
+# top-scan-delay); at 0 ns, 365 inputs took 767 cells and hold came to +0.171 ns.
 proc scan_input_delays {} {
     estimate_parasitics -placement
     set block [ord::get_db_block]
     set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
     set inputs {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -slack_max 0.25 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -slack_max 0.1 -sort_by_slack] {
         set scan_pin [sta::sta_to_db_pin [get_property $path endpoint]]
         if {$scan_pin ne "NULL" && [[$scan_pin getMTerm] getName] eq "SCD" && ![dict exists $inputs $scan_pin]} {
             dict set inputs $scan_pin [get_property $path slack]
@@ -66,30 +69,36 @@ set block [ord::get_db_block]
 # fed from the nearest tree net that is early enough, which near the SRAMs is the SRAM's own early branch. Times
 # are late arrivals at the slow corner on the placement estimate, and the derate of 1.05 turns them into the
 # midway arrivals of the mean.
-proc through_buffers {iterm upstream depth} {
+# The registers in the fanout (downstream) or fanin (upstream) cone of a pin, through any logic cell, as timing
+# sees a port path. An earlier trace through buffers and inverters alone found 102 of the port registers where
+# sign-off counted 131 (record gated-top-1), and missed the decision queue's registers behind dec_ready's logic.
+proc register_cone {iterm upstream} {
     set found {}
-    set net [$iterm getNet]
-    if {$net eq "NULL" || $depth > 4} {
-        return {}
-    }
-    foreach other [$net getITerms] {
-        if {$other eq $iterm || ($upstream ? ![$other isOutputSignal] : ![$other isInputSignal])} {
+    set seen {}
+    set work [list $iterm]
+    while {[llength $work]} {
+        set work [lassign $work pin]
+        set net [$pin getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
             continue
         }
-        set inst [$other getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            continue
-        }
-        if {[$inst findITerm CLK] ne "NULL"} {
-            lappend found $inst
-            continue
-        }
-        set signals [lmap pin [$inst getITerms] {expr {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" ? $pin : [continue]}}]
-        if {[llength $signals] == 2} {
-            foreach pin $signals {
-                if {$pin ne $other} {
-                    lappend found {*}[through_buffers $pin $upstream [expr {$depth + 1}]]
+        dict set seen [$net getName] 1
+        foreach other [$net getITerms] {
+            if {$other eq $pin || ($upstream ? ![$other isOutputSignal] : ![$other isInputSignal])} {
+                continue
+            }
+            set inst [$other getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {[$next getSigType] eq "SIGNAL" && [$next getNet] ne "NULL" && \
+                        ($upstream ? [$next isInputSignal] : [$next isOutputSignal])} {
+                    lappend work $next
                 }
             }
         }
@@ -148,7 +157,9 @@ proc clock_arrival {inst} {
 set port_registers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {core_rst_n radio_rst_n}} {
+    # the resets and the test ports are held by case analysis in the functional mode
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {core_rst_n radio_rst_n scan_en test_mode} ||
+            [string match scan_* [$bterm getName]]} {
         continue
     }
     set upstream [expr {[$bterm getIoType] eq "OUTPUT"}]
@@ -163,7 +174,7 @@ foreach bterm [$block getBTerms] {
             set registers {}
             foreach pin [$inst getITerms] {
                 if {$pin ne $iterm && [$pin getSigType] eq "SIGNAL" && ($upstream ? [$pin isInputSignal] : [$pin isOutputSignal])} {
-                    lappend registers {*}[through_buffers $pin $upstream 1]
+                    lappend registers {*}[register_cone $pin $upstream]
                 }
             }
         }
@@ -243,15 +254,15 @@ dict for {root registers} $port_registers {
 
     # early port registers
     # A register too far ahead of the mean, such as the decision port's registers beside the tree's root, gets
-    # buffers of its own in front of its clock pin until it is within half the limit of the mean.
+    # buffers of its own in front of its clock pin until it is within half the early limit of the mean.
     dict for {name arrival} $arrivals {
-        if {$mean - $arrival < $::env(PORT_SKEW_LIMIT)} {
+        if {$mean - $arrival < $::env(PORT_EARLY_LIMIT)} {
             continue
         }
         set register [dict get $registers $name]
         set clock_pin [$register findITerm CLK]
         set added 0
-        while {$mean - [clock_arrival $register] > $::env(PORT_SKEW_LIMIT) / 2.0 && $added < 4} {
+        while {$mean - [clock_arrival $register] > $::env(PORT_EARLY_LIMIT) / 2.0 && $added < 4} {
             set old [$clock_pin getNet]
             set delayed [odb::dbNet_create $block "${name}_clock_delay_[incr added]"]
             $delayed setSigType CLOCK
