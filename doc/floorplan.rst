@@ -102,11 +102,13 @@ The registers in the strip south of the partitions hang from east-column taps on
 leaf whose registers see the clock more than 0.25 ns after the median (``LATE_LEAF_LIMIT``, slow corner, placement
 estimate) is moved to a branch of its own, built by quartering those leaves' bounding box, balanced level by level
 and fed from the root trunk through buffers that bring its registers to the median. The two user-state SRAMs then
-get their early branches, and a register on a port path still more than 0.45 ns after the mean gets a buffer of its
-own from a nearby early tree net of its own gate's subtree, while one more than 0.45 ns ahead of the mean gets
-buffers in front of its clock pin. Before each hold repair of the stage, every scan input whose hold at the fast
-corner is short of 0.25 ns gets delay cells of its own, because the repair stalled on scan inputs into the SRAM
-wrappers' read data registers (record release-1.1-2).
+get their early branches. The port registers are those in the cone of each port other than the clocks, the resets
+and the test ports, traced through every logic cell. One still more than 0.45 ns after the mean
+(``PORT_SKEW_LIMIT``) gets a buffer of its own from a nearby early tree net of its own gate's subtree, while one more
+than 0.35 ns ahead of the mean (``PORT_EARLY_LIMIT``) gets buffers in front of its clock pin (record
+top-scan-delay). Before each hold repair of the stage, every scan input whose hold at the fast corner is short of
+0.1 ns gets delay cells of its own, because the repair stalled on scan inputs into the SRAM wrappers' read data
+registers (record release-1.1-2); at 0.25 ns the delay cells overflowed global route (record top-scan-delay).
 
 Partition budget
 ----------------

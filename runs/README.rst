@@ -569,3 +569,14 @@ decap and antenna cells. A record of each run that decided something is beside t
      -
      - 36,758 (clock tree stage)
      - 7,613,578 (die)
+   * - top-scan-delay
+     - 6c870fb, variants thr0 and thr10
+     - ``ackdet``
+     - clock tree stage and global route on release-1.1-2's placement, delay cells only below 0 ns and 0.1 ns of scan-input hold: no overflow in either; thr10 taken into b252a6e (record top-scan-delay)
+     - +0.330 (flow, global route, thr10)
+     - 0.00
+     - +0.198 (global route, thr10)
+     - 0
+     -
+     - 36,869 instances (global route, thr10)
+     - 7,613,578 (die)
