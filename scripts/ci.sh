@@ -3,28 +3,33 @@
 # The flow steps build the variant ci, so that a working copy keeps its own results.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
 
 step() {
     local name=$1
     shift
     local started=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo PASS > "build/ci/$name.status"
         echo "PASS $name ($((SECONDS - started)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo FAIL > "build/ci/$name.status"
         echo "FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
         tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
     fi
 }
 
-step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna -j 12
-step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 12
+# the flow steps at 8 threads beside the simulations and proofs, which use the rest of the cores
+(
+    step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci
+    step early-antenna make ci-early-antenna FLOW_VARIANT=ci
+    step early-top make ci-early-top FLOW_VARIANT=ci
+) &
+flow_steps=$!
+
+step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna -j 6
+step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 6
 step four-state tests/four_state/run.sh
 step four-state-bad bash -c '! tests/four_state/run.sh --bad'
 step latency tests/latency/run.sh
@@ -38,9 +43,9 @@ step budget-rule make budget-rule
 step antenna-strict-bad make antenna-strict-bad
 step proofs make proofs
 step proofs-bad make proofs-bad
-step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci
-step early-antenna make ci-early-antenna FLOW_VARIANT=ci
-step early-top make ci-early-top FLOW_VARIANT=ci
+wait $flow_steps
 
+passed=$(grep -l '^PASS' build/ci/*.status | wc -l)
+failed=$(grep -l '^FAIL' build/ci/*.status | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$passed" -eq 17 ] && [ "$failed" -eq 0 ]
