@@ -14,8 +14,12 @@ FORMAL_BAD = decision_queue/bad sram_64x64/bad lane_post/bad lane_post/environme
 # model for that before the proofs, and must reject a copy whose latch opens while CLK is high.
 FORMAL_GATE_MODEL := $(abspath $(FORMAL_DIR)/../tests/models/sg13g2_slgcp_1.v)
 
+# the gating check's patches, applied to copies of the RTL
+FORMAL_PATCHES := $(abspath $(FORMAL_DIR)/../tests/gating)
+
 formal_work = $(abspath $(FORMAL_OUT))
 formal_mutate = $(FORMAL_DIR)/mutate.sh
+formal_patch = $(FORMAL_DIR)/patched.sh
 
 .PHONY: proofs proofs-bad formal-sources
 
@@ -51,6 +55,10 @@ formal-sources:
 	  "ctx_load_valid && ctx_load_index && load_slot == s;" "ctx_load_valid && ctx_load_index;"
 	$(formal_mutate) $(FORMAL_RTL)/antenna/context_port.sv $(formal_work)/mutants/context_port_read_every_lane.sv \
 	  "read_lane  <= '0;" "read_lane  <= '1;"
+	$(formal_mutate) $(FORMAL_RTL)/antenna/finger_lane.sv $(formal_work)/mutants/finger_lane_leave_post_early.sv \
+	  "if (post_finish && post_slot == s) begin" "if (u_post.running && u_post.step == 3'd7 && post_slot == s) begin"
+	$(formal_patch) $(FORMAL_PATCHES)/lane_gate.patch $(FORMAL_RTL) $(formal_work)/mutants/lane_gate
+	$(formal_patch) $(FORMAL_PATCHES)/early_store.patch $(FORMAL_RTL) $(formal_work)/mutants/early_store
 	$(formal_mutate) $(FORMAL_GATE_MODEL) $(formal_work)/mutants/sg13g2_slgcp_1_open_high.v "if (!CLK)" "if (CLK)"
 	test -n "$(PDK_ROOT)" && test -f $(FORMAL_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 	mkdir -p $(formal_work)/kit
