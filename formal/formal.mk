@@ -3,8 +3,10 @@ FORMAL_RTL := $(abspath $(FORMAL_DIR)/../rtl)
 FORMAL_OUT ?= build/formal
 FORMAL_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-FORMAL_PROOFS = decision_queue/proof sram_64x64/proof lane_post/proof lane_post/environment lane_post/context
-FORMAL_BAD = decision_queue/bad sram_64x64/bad lane_post/bad lane_post/environment_bad lane_post/context_bad
+FORMAL_PROOFS = decision_queue/proof sram_64x64/proof lane_post/proof lane_post/environment lane_post/context lane_gate/invariant \
+  lane_gate/equivalence
+FORMAL_BAD = decision_queue/bad sram_64x64/bad lane_post/bad lane_post/environment_bad lane_post/context_bad \
+  lane_gate/invariant_bad lane_gate/early_store
 
 # Clock gates. Every run reads clock_gate.sv with the project's model of sg13g2_slgcp_1, and the miters hold
 # scan_en at 0. formalff -declockgate clocks each gated register from the ungated clock with the latch's input
