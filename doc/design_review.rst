@@ -206,7 +206,11 @@ those of that release.
        together) and ``behind`` (a waiting result that alone decides its user), as extra bench runs on the RTL,
        ``single`` and ``together`` also on the netlists of both levels, and the gating check
        (``tests/gating/run.sh``). The bench cannot take a link's last credit, so a result waits at most one
-       cycle (verification chapter).
+       cycle. The formal tasks of ``formal/lane_gate.sby`` prove that the lane holds a finger whenever its
+       result stage runs or holds a result, so a gate on "the lane holds a finger" alone (``lane_gate.patch``)
+       is equivalent to the RTL. With the finger also stored as soon as the result is out
+       (``early_store.patch``), their miter gives a trace in which a result held three cycles at
+       ``result_ready`` low is frozen and offered again (step 90, verification chapter).
    * - G5
      - The test enable of the gates was stated two ways, ``scan_en`` or ``test_mode``. With ``test_mode`` in the
        OR every gated flop is clocked in capture, and the enable logic goes untested.

@@ -251,8 +251,8 @@ assumptions are proved as assertions in ``finger_lane``, which in turn assumes t
 proofs take as given is stated at the top of each ``.sby`` file: the same start contents of memories and
 registers without reset in both copies, reset in the first cycle, and the wiring of the modules in
 ``ackdet_antenna``, which was read but not proved. ``make proofs-bad`` runs each proof with a mutant of the same
-line that is not equivalent, and each must give a trace. The proofs take about 40 s and the bad inputs about
-35 s, and CI runs both.
+line that is not equivalent, and each must give a trace. With the lane gate tasks (Other simulations),
+``make proofs`` takes 1 min 36 s and ``make proofs-bad`` 1 min 45 s, and CI runs both.
 
 The draw was made on the RTL before clock gating. The proofs run on the gated RTL, where the function of each
 mutated condition is found as follows:
@@ -357,7 +357,10 @@ Known weaknesses
   as ``interrupt`` does by placing each reset in a gap between results.
 - No run can make a link run out of credit from the ports, so a result waits at the result sender for one cycle
   at most. A lane gate that freezes only a result that waits longer passes every run, and the gating check's bad
-  input is a miss. Both of its patches pass ``single``, ``together`` and ``behind``.
+  input is a miss. Both of its patches pass ``single``, ``together`` and ``behind``. ``lane_gate.patch`` is proved
+  equivalent to the RTL, and ``early_store.patch``, which freezes a result held three cycles, is caught by the
+  formal task ``early_store`` alone. That task ends at its first failure, so it does not show that a result held
+  for a shorter time is never frozen.
 - ``single``, ``together`` and ``behind`` make a result wait only with the cycle timing of the lanes and the
   scheduler in this RTL. A change that moves them off their case is reported by the gating check's monitor, and
   the runs must then be placed again. ``behind`` may then no longer catch a total gate stuck open (Surviving
@@ -445,17 +448,67 @@ the order in which the failing case of G4 is written, and without the gate it pa
      - ``BENCH PASS``, four lanes
      - ``BENCH PASS``, four lanes
 
-Neither patch is caught. The check ends with ``GATING FAIL: +test=single +radio_ns=20 passes with the patch`` and
-the same lines for ``together`` and ``behind``, on each patch. In this RTL a slot stays in ``POST`` until its
-result has been taken, so the lane holds a finger in every cycle in which the result stage runs or holds a valid
-result, and ``lane_gate.patch`` changes no register. A monitor outside the bench saw no cycle to the contrary in
-any of the fourteen runs, and all of them pass with the patch. The argument rests on the slot sequence and is not
-proved. With ``early_store.patch`` the lane still holds the finger for at least the first four cycles of its
-result, while the slot stores it through the context port, so only a result that waits four cycles or more is
-frozen. No result in the fourteen runs waits more than one cycle (same monitor), nor in ``behind`` or ``header`` (a
-monitor of the same kind). A third patch, not kept, whose gate follows only ``running``, freezes every result, and
-both runs fail on it (``BENCH FAIL unexpected ACK decision``), so the runs do catch a result that is frozen from
-its first cycle. ``make gating-bad`` fails, and neither ``make signoff`` nor CI runs it.
+Neither patch is caught by the runs. The check ends with ``GATING FAIL: +test=single +radio_ns=20 passes with the
+patch`` and the same lines for ``together`` and ``behind``, on each patch. A monitor outside the bench saw no cycle
+in any of the fourteen runs in which a lane held no finger while its result stage ran or held a valid result, and
+no result in the fourteen runs waits more than one cycle (same monitor), nor in ``behind`` or ``header`` (a monitor
+of the same kind). A third patch, not kept, whose gate follows only ``running``, freezes every result, and both
+runs fail on it (``BENCH FAIL unexpected ACK decision``), so the runs do catch a result that is frozen from its
+first cycle. ``make gating-bad`` fails, and neither ``make signoff`` nor CI runs it.
+
+The formal tasks of ``formal/lane_gate.sby`` settle both patches on one lane. They take ``finger_lane`` from reset
+with ``lane_post`` inside, in the environment of the ``lane_post`` proofs (Surviving mutants). The environment's
+assumptions are reset in the first cycle and the context port's load return timing, proved on ``context_port``, and
+the buffer read return is modelled as in ``ackdet_antenna``. ``result_ready`` and every other lane input are free.
+``formal/patched.sh`` applies a patch to copies of the RTL files that it names, at run time and without fuzz, and
+renames their modules so that the copy can sit beside the RTL in one miter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Run by
+     - Claim
+     - Result
+   * - ``invariant``
+     - ``make proofs``
+     - the lane holds a finger (``|held_valid``) in every cycle in which ``lane_post`` runs or holds
+       ``result_valid``, by k-induction with the environment's own invariants
+     - proved, 1 s
+   * - ``equivalence``
+     - ``make proofs``
+     - the RTL lane and a copy with ``lane_gate.patch`` have equal registers and outputs in every cycle, by
+       k-induction
+     - proved, 36 s
+   * - ``early_store``
+     - ``make proofs-bad``
+     - the same miter with ``early_store.patch`` gives a trace in which ``result_valid`` differs (bounded to 100
+       cycles)
+     - trace, failing at step 90, 36 s
+   * - ``invariant_bad``
+     - ``make proofs-bad``
+     - the invariant, without the environment's own invariants, on a lane whose slot leaves ``POST`` in the last
+       step of ``lane_post``, gives a trace (bounded to 100 cycles)
+     - trace, failing at step 89, 29 s
+
+The registers that ``lane_gate.patch`` moves behind the lane gate load only while ``lane_post`` runs, or, for
+``result_valid``, while it runs or holds a result. By the invariant the gate is open in every such cycle, and the
+equivalence task confirms that the patched lane matches the RTL in every register. ``lane_gate.patch`` is therefore
+not a fault, and no run can fail on it. The invariant of the ``lane_post`` environment task that the slot of a busy
+``lane_post`` is in ``POST`` already implies the claim, which the invariant task states on its own. The equivalence
+task assumes the assertions of the invariant task, which are proved for the same lane from reset, so that one
+induction step suffices. With the copy of ``early_store.patch`` in its place, that induction fails.
+
+In the ``early_store`` trace the last step of ``lane_post`` comes at step 85, and the result is valid from step 86
+with ``result_ready`` low until step 88. Meanwhile the patched slot stores its finger (``STORE`` at step 86, grant
+at step 87, ``LEAVE`` at step 88), so at step 89, when ``result_ready`` is high, the patched lane holds no finger
+and its result stage is not clocked. At step 90 the RTL has dropped ``result_valid`` while the copy still shows it,
+and the patched lane has taken a new finger, so its gate opens again and the word already taken is offered a second
+time. A result held three cycles at ``result_ready`` low and taken in its fourth cycle is thus frozen, and no trace
+of the miter fails before step 90. Up to the first result the two lanes run alike, so the task assumes their
+registers equal until then. That only narrows the search, and without it the search did not end within 5 minutes.
+The ``invariant_bad`` trace shows the same order of events on one lane, with no finger held at step 89 while
+``result_valid`` is still high.
 
 ``tests/four_state/run.sh`` simulates the RTL in Icarus with four-state values and fails when ``cfg_ready`` or
 ``dec_valid`` is unknown after reset, or ``dec_data`` is unknown while ``dec_valid`` is high. Its ``--bad`` mode leaves

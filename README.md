@@ -156,7 +156,9 @@ Open, with figures:
   bounds only results that meet no other request.
 - The gating check's bad input is not caught. No run can make a result wait more than one cycle at the result
   sender, so a lane gate that follows only whether the lane holds a finger passes every run of waiting lanes, and
-  `make signoff` and CI leave `gating-bad` out (verification chapter).
+  `make signoff` and CI leave `gating-bad` out. The formal tasks on the lane prove `lane_gate.patch` equivalent to
+  the RTL, so no run can ever catch it, and catch `early_store.patch` with a result held three cycles at
+  `result_ready` low (`make proofs-bad`). The runs still catch neither (verification chapter).
 - The flow and the views use the platform's cell Liberty, revision 0.1.3, and flat timing the kit's 0.1.4, which
   reads up to 0.16 ns slower on the top's weakly driven paths (record flat-liberty).
 - The top's sign-off times each partition by its Liberty view, an abstract model, so the top's own slack figures
@@ -176,7 +178,7 @@ The release needs the tools listed below.
 |---|---|
 | `rtl/` | SystemVerilog: `antenna/` partition, `top/` top level, `common/` SRAM and synchronizer wrappers |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases (`tests/cases/make_cases.py`) |
-| `formal/` | equivalence proofs of the mutants that no bench can catch |
+| `formal/` | equivalence proofs of the mutants that no bench can catch, and of the gating check's lane-gate patches |
 | `model/` | reference model in Python |
 | `flow/` | constraints by mode, and the setup, floorplan, power grid, clock, stage and ECO scripts of each level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -196,7 +198,7 @@ packages it needs and checks that the rest is present.
 |---|---|
 | `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the gating check on the RTL, the survivors check, the random-start check and its bad input, the budget revision's rule on the committed flat results, the strict antenna check's bad input, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
-| `make proofs`, `make proofs-bad` | the equivalence proofs of `formal/`, and the non-equivalent mutants that each must reject |
+| `make proofs`, `make proofs-bad` | the equivalence proofs of `formal/`, with the lane invariant and the lane-gate miter, and the non-equivalent mutants and patched copies that each must reject |
 | `make eco-top` | an ECO round on the routed top from its sign-off parasitics, with the edits of `flow/ackdet/eco.tcl`, routed and finished as the flow variant `eco` (after `make signoff`) |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
 | `make latency` | the result latency check on the RTL and on the synthesized and final netlists of both levels, and its delayed-write build (after `make signoff`) |
