@@ -2,17 +2,24 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# The two mutants in gating logic that survived the top's draw, each applied by a patch to a copy of the RTL.
+# The mutants in gating logic that survived the draws of the top and the partition, each applied by a patch to a
+# copy of the RTL.
 # Each run below must pass on the RTL and fail, or hang for 600 s, with its patch. The runs must be listed in the
 # extra bench of signoff/ackdet.toml, so that this checks the runs that sign-off makes.
-patches=(tests/survivors/total_gate.patch tests/survivors/setpoint_copy.patch)
+patches=(tests/survivors/total_gate.patch tests/survivors/setpoint_copy.patch tests/survivors/total_reset.patch)
 declare -A run_of=(
   [tests/survivors/total_gate.patch]="+test=behind +radio_ns=20"
   [tests/survivors/setpoint_copy.patch]="+test=header +radio_ns=20"
+  [tests/survivors/total_reset.patch]="+test=single +radio_ns=20"
 )
-# the first patch acts in one instance alone, chosen by its hierarchical name, and says so at the start of the run
+# The patches in lane_post choose their instances by hierarchical name, so each instance must say so exactly once at
+# the start of the run. The last one names lane 1 of every partition, one line each.
 declare -A says=(
   [tests/survivors/total_gate.patch]="mutant: u_gate_total enable stuck at 1 in ackdet_tb.dut.u_antenna3.g_lane[0].u_lane.u_post"
+  [tests/survivors/total_reset.patch]="mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna0.g_lane[1].u_lane.u_post
+mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna1.g_lane[1].u_lane.u_post
+mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna2.g_lane[1].u_lane.u_post
+mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna3.g_lane[1].u_lane.u_post"
 )
 
 mapfile -t listed < <(python3 -c '
@@ -84,11 +91,20 @@ for patch in "${patches[@]}"; do
   if run "$name" "${run_of[$patch]}"; then
     echo "SURVIVORS FAIL: ${run_of[$patch]} passes with $patch"
     status=1
-  elif [ -n "${says[$patch]:-}" ] && [ "$(grep -cxF -- "${says[$patch]}" "$work/$name/run.log")" -ne 1 ]; then
-    echo "SURVIVORS FAIL: with $patch the run does not say once: ${says[$patch]}"
-    status=1
-  else
+    continue
+  fi
+
+  said=1
+  while IFS= read -r line; do
+    if [ -n "$line" ] && [ "$(grep -cxF -- "$line" "$work/$name/run.log")" -ne 1 ]; then
+      echo "SURVIVORS FAIL: with $patch the run does not say once: $line"
+      said=0
+    fi
+  done <<< "${says[$patch]:-}"
+  if [ $said -eq 1 ]; then
     echo "$patch: caught by ${run_of[$patch]}"
+  else
+    status=1
   fi
 done
 [ $status -eq 0 ] && echo "SURVIVORS PASS"
