@@ -298,21 +298,29 @@ partition reset lasts at least two core edges, because it is released through tw
 cleared during reset as if it had its reset. Only a reset without a clock edge would show the difference, and
 that needs ``test_mode`` at 1.
 
-The top's draw on the gated RTL left two more survivors, both in gating logic and counted as control logic, and
-the partition's own draw none there. The runs ``behind`` and ``header`` (Extra runs) were written for the two, and
-each catches one:
+The top's draw on the gated RTL left two more survivors, both in gating logic and counted as control logic. The
+partition's own draw on the gated RTL, with the reset term in every gate enable, left one in gating logic, also
+counted as control logic. The runs ``behind`` and ``header`` (Extra runs) were written for the top's two, and
+``single`` catches the partition's:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Level
+     - Mutant
      - Caught by
-   * - ``lane_post.sv:195``, in ``u_gate_total`` the enable ``running && step >= 3'd2`` stuck at 1, in lane 0 of
+   * - top
+     - ``lane_post.sv:195``, in ``u_gate_total`` the enable ``running && step >= 3'd2`` stuck at 1, in lane 0 of
        ``u_antenna3``
      - ``behind``: ``BENCH FAIL user 8 group 1 ACK outcome 0 is not among 100``
-   * - ``combiner.sv:203``, ``s1_valid && s1_is_user`` stuck at 1 in the enable of
+   * - top
+     - ``combiner.sv:203``, ``s1_valid && s1_is_user`` stuck at 1 in the enable of
        ``g_setpoint_copy[11].u_gate_setpoint_copy``
      - ``header``: ``BENCH FAIL user 11 group 0 power-control bit 1 is wrong``
+   * - partition
+     - ``lane_post.sv:195``, ``!rst_n`` stuck at 1 in the enable of ``u_gate_total`` in ``g_lane[1]``, which in
+       the top's bench is lane 1 of all four partitions
+     - ``single``: ``BENCH FAIL user 3 group 0 ACK outcome 0 is not among 010``
 
 With the first, the total reloads from the last product in every cycle after the run, so a result that waits at the
 result sender leaves with its Q product alone. That lane's result in ``together`` waits one cycle, but one
@@ -324,16 +332,32 @@ that user and its payload write: the copy then holds the setpoint of the last pa
 twelve results of group 0 and the close come between the two, with user 12's setpoint in the decoder, and user 11's
 power-control bit turns.
 
-``tests/survivors/run.sh`` (``make survivors``) shows both. It applies each mutant to a copy of the RTL by a patch,
-``tests/survivors/total_gate.patch``, which acts in lane 0 of ``u_antenna3`` alone, chosen by its hierarchical
-name, and says so at the start of the run, and ``tests/survivors/setpoint_copy.patch``, on user 11's copy alone. It
-builds the bench in Verilator with the kit gate's model, as the gating check does, and passes when ``behind`` and
-``header`` pass on the RTL and each fails with its patch, with the lines above. It passes in about a minute, and
-``make signoff`` and CI run it. In builds that were not kept, the first patch moved to lane 0 of each other
-partition also fails ``behind`` (users 5, 6 and 7), and moved to lane 1 of ``u_antenna0`` it fails ``single``,
-through user 3. With the patches as drawn, ``single`` and ``together`` pass with the first, ``interrupt`` with the
-second, and each new run with the other's patch. Sign-off's mutant check has not been run again since the two runs
-were added.
+The partition's mutant also leaves the total gate open in every cycle, so it has the effect of the first, in lane 1
+of every partition. In ``single`` lane 1 of ``u_antenna0`` takes finger 23 alone, whose result waits one cycle at
+the result sender. A monitor bound outside the bench, not kept, showed the total of that result reloading from 8,327 to -180 during
+the wait, its Q product alone, and user 3's ACK outcome is then lost at the close of group 0. Lane 1 gives four
+results in ``together`` and in ``behind``, none of which waits (same monitor), and none in ``header``, so those three
+runs pass with the mutant.
+
+``tests/survivors/run.sh`` (``make survivors``) shows all three. It applies each mutant to a copy of the RTL by a
+patch:
+
+- ``tests/survivors/total_gate.patch``, which acts in lane 0 of ``u_antenna3`` alone, chosen by its hierarchical
+  name, and says so at the start of the run
+- ``tests/survivors/setpoint_copy.patch``, on user 11's copy alone
+- ``tests/survivors/total_reset.patch``, which acts in every instance whose hierarchical name ends in
+  ``g_lane[1].u_lane.u_post``, as the partition's mutant does in the top's bench, and says so once for each of
+  the four instances
+
+It builds the bench in Verilator with the kit gate's model, as the gating check does, and passes when ``behind``,
+``header`` and ``single`` pass on the RTL and each fails with its patch, with the lines above. It passed in 1 min
+21 s, with four build threads, and ``make signoff`` and CI run it. In builds that were not kept, the first patch
+moved to lane 0 of each other partition also fails ``behind`` (users 5, 6 and 7), and moved to lane 1 of
+``u_antenna0`` it fails ``single``, through user 3. With the patches as drawn, ``single`` and ``together`` pass with
+the first, ``interrupt`` with the second, each of ``behind`` and ``header`` with the other's patch, and
+``together``, ``behind`` and ``header`` with the third. Sign-off's mutant check has not been run again since the
+runs and patches were added. Its partition bench lists ``single``, which fails with the third patch here, and why
+the partition's draw still reported that mutant as a survivor has not been found.
 
 Known weaknesses
 ----------------
@@ -363,8 +387,8 @@ Known weaknesses
   for a shorter time is never frozen.
 - ``single``, ``together`` and ``behind`` make a result wait only with the cycle timing of the lanes and the
   scheduler in this RTL. A change that moves them off their case is reported by the gating check's monitor, and
-  the runs must then be placed again. ``behind`` may then no longer catch a total gate stuck open (Surviving
-  mutants), and the survivors check then fails.
+  the runs must then be placed again. ``behind`` and ``single`` may then no longer catch a total gate stuck open
+  (Surviving mutants), and the survivors check then fails.
 - ``header`` holds one USER header across one close, so it catches a stuck setpoint-copy gate of user 11 alone.
   The same fault in the copy of another user needs a header of that user held across a close of its own, and the
   draw may pick any of the 64 copies.

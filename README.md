@@ -203,7 +203,7 @@ packages it needs and checks that the rest is present.
 | `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
 | `make latency` | the result latency check on the RTL and on the synthesized and final netlists of both levels, and its delayed-write build (after `make signoff`) |
 | `make gating`, `make gating-bad` | the extra bench's runs of waiting lanes on the RTL, in which a lane must stay idle after a result that waited at the result sender, and the two lane-gate patches that each of those runs must catch (`gating-bad` fails today, see the open list) |
-| `make survivors` | the two mutants in gating logic that survived the top's draw, each applied to a copy of the RTL, where the extra bench run written for it (`behind`, `header`) must fail, while both runs pass on the RTL |
+| `make survivors` | the three mutants in gating logic that survived the draws of the top and the partition, each applied to a copy of the RTL, where its extra bench run (`behind`, `header`, `single`) must fail, while the runs pass on the RTL |
 | `make random-start`, `make random-start-bad` | every bench run on the RTL from three random starts and from all ones, each of which must pass, and a patch that removes the reset term from gate enables, with which a run must fail |
 | `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; the top fails it on one gate, see the open list) |
 | `make module-sizes` | the per-module sizing tables of the floorplan chapter (`doc/module_sizes.rst`) from the synthesized netlists |
