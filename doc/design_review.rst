@@ -174,10 +174,12 @@ those of that release.
        needs goes on the gated branches only. As built, the gates are tapped where the tree builder puts them,
        and the partition's flow removes the balancing delay that the tree builder puts ahead of the free
        registers, so the gated registers carry the difference (record partition-g1).
-     - records release-1.1 and release-1.1-2: the partition's port-register clock arrivals beside release
-       1.0's (1.612 and 0.700 ns against 1.520 and 0.664 ns in release-1.1-2), and record gated-top-1: flat
-       timing with hold at the fast corner on the links and the boundary scan chains (+0.039 ns). The top's
-       port-register arrivals at sign-off are open, since the top is not signed off.
+     - record release-1.1-3: the partition's port-register clock arrivals beside release 1.0's (1.612 and
+       0.700 ns against 1.520 and 0.664 ns), the top's mean clock arrival (4.285 ns at the slow corner against
+       3.975 ns) with its port-register skew of 0.354 ns, and flat timing with hold at the fast corner on the
+       links (+0.122 ns, ``cfg_data[4]`` of ``u_antenna2``) and the boundary scan chains (+0.136 ns,
+       ``scan_in[2]`` of ``u_antenna3``). The top's mean arrival moved by 0.31 ns, beyond G1's 0.1 ns, and the
+       partition's link budgets, which count from each level's own mean, still pass at both levels.
    * - G2
      - Release 1.0 grew 5.4% from first placement to the routed layout. A height sized at exactly 52% from the
        gated netlist therefore places at 52.5 to 53.4%.

@@ -298,9 +298,9 @@ partition reset lasts at least two core edges, because it is released through tw
 cleared during reset as if it had its reset. Only a reset without a clock edge would show the difference, and
 that needs ``test_mode`` at 1.
 
-The top's draw on the gated RTL left two more survivors, both in gating logic and counted as control logic. The
-partition's own draw on the gated RTL, with the reset term in every gate enable, left one in gating logic, also
-counted as control logic. The runs ``behind`` and ``header`` (Extra runs) were written for the top's two, and
+On the design's own bench, as ``--release`` runs it, the top's draw on the gated RTL left two more survivors, both
+in gating logic and counted as control logic. The partition's own draw on the gated RTL, with the reset term in
+every gate enable, left one in gating logic, also counted as control logic. The runs ``behind`` and ``header`` (Extra runs) were written for the top's two, and
 ``single`` catches the partition's:
 
 .. list-table::
@@ -355,9 +355,10 @@ It builds the bench in Verilator with the kit gate's model, as the gating check 
 moved to lane 0 of each other partition also fails ``behind`` (users 5, 6 and 7), and moved to lane 1 of
 ``u_antenna0`` it fails ``single``, through user 3. With the patches as drawn, ``single`` and ``together`` pass with
 the first, ``interrupt`` with the second, each of ``behind`` and ``header`` with the other's patch, and
-``together``, ``behind`` and ``header`` with the third. Sign-off's mutant check has not been run again since the
-runs and patches were added. Its partition bench lists ``single``, which fails with the third patch here, and why
-the partition's draw still reported that mutant as a survivor has not been found.
+``together``, ``behind`` and ``header`` with the third. In sign-off's mutant check of run release-1.1-3, whose
+extra bench holds these runs, all three are caught: mutant 105 of the partition's draw by ``single``, and mutants 100
+and 102 of the top's by ``header`` and ``behind``. Under ``--release`` the check takes the design's own bench alone,
+and there the three survive.
 
 Known weaknesses
 ----------------

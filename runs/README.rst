@@ -580,3 +580,25 @@ decap and antenna cells. A record of each run that decided something is beside t
      -
      - 36,869 instances (global route, thr10)
      - 7,613,578 (die)
+   * - release-1.1-3
+     - b252a6e (started at ae73772)
+     - ``ackdet_antenna``
+     - clean checkout, ``make -j2 signoff``: SIGNOFF PASS, also under ``--release``, goals met (record release-1.1-3)
+     - +1.462 (signoff)
+     - 0.00
+     - +0.031 (signoff)
+     - 0
+     - 0
+     - 21,537 (sign-off's count)
+     - 1,307,010 (die)
+   * - release-1.1-3
+     - b252a6e
+     - ``ackdet``
+     - clean checkout, ``make -j2 signoff``: SIGNOFF PASS, also under ``--release``, goals met, flat timing met, hand-off read back (record release-1.1-3)
+     - +0.587 (signoff)
+     - 0.00
+     - +0.075 (signoff)
+     - 0
+     - 0
+     - 36,991 (sign-off's count)
+     - 7,613,578 (die)

@@ -2,19 +2,19 @@ name,figure,value
 ackdet,bench_cycles,216042
 ackdet,bench_fingers_carried,1024
 ackdet,bench_lane_occupancy_pct,68.4
-ackdet,cell_area_um2,822478
-ackdet,core_area_um2,7.87577e+06
-ackdet,die_area_um2,7.94605e+06
-ackdet,excepted_endpoints,24
+ackdet,cell_area_um2,794457
+ackdet,core_area_um2,7.54555e+06
+ackdet,die_area_um2,7.61358e+06
+ackdet,excepted_endpoints,26
 ackdet,exceptions,10
-ackdet,hold_slack_ns,0.152949
+ackdet,hold_slack_ns,0.075283
 ackdet,max_delays_ns,8.695
 ackdet,period_ns,8.695
-ackdet,power_mw,200.046
-ackdet,setup_slack_ns,0.691819
-ackdet,synth_cells,29595
-ackdet,timed_endpoints,27877
-ackdet,wire_length_um,2.5919e+06
+ackdet,power_mw,125.719
+ackdet,setup_slack_ns,0.587472
+ackdet,synth_cells,19484
+ackdet,timed_endpoints,28509
+ackdet,wire_length_um,2.39507e+06
 ackdet_antenna,bench_cycles,216042
 ackdet_antenna,bench_fingers_carried,1024
 ackdet_antenna,bench_lane_occupancy_pct,68.4

@@ -7,43 +7,38 @@ finger lanes. The top (`ackdet`) decodes configuration packets from the searcher
 across antennas in two user-state memories, ends each ACK early when its sum crosses a threshold, and makes one
 power-control decision per user every 1.25 ms.
 
-![the routed top level](runs/ackdet_route.png)
+![the routed, gated top level of run release-1.1-3](runs/ackdet_gated_route.png)
 
-**Status: release 1.0 is the last release signed off at both levels; release 1.1 is signed off for the
-partition only.** Release 1.0 is commit 1021a13 (tag `v1.0`), signed off from a clean checkout at both levels and
-under `signoff run --release` (run release-1). Release 1.1 gates the core clock by register group. Its latest
-clean-checkout build (run release-1.1-2) signed off the partition with 24.32 mW (release 1.0: 33.75 mW), 21,537
-cells as placed and a die of 1,307,010 um2. The gated top has been routed and signed off once (run gated-top-1),
-with 125.84 mW and 37,157 cells, but failed four checks, whose causes are fixed in the RTL and the flow since. The
-build with those fixes stopped in the top's clock tree stage, and after a further step of the flow in global route,
-so the top is not signed off, and no tag `v1.1` was set. The list of open items (`signoff/pending`) is empty.
+**Status: release 1.1 is signed off at both levels.** Release 1.1 gates the core clock by register group. A clean
+checkout of commit b252a6e gave SIGNOFF PASS at both levels, also under `signoff run --release`, with the release's
+power and cell goals judged (run release-1.1-3). The top with its four partitions takes 125.72 mW (release 1.0:
+200.05 mW) and the partition 24.32 mW (33.75 mW). The release is tagged `v1.1`. Release 1.0 is commit 1021a13
+(tag `v1.0`). The list of open items (`signoff/pending`) is empty.
 
-![the routed, gated partition of run release-1.1](runs/ackdet_antenna_gated_route.png)
+![the routed, gated partition of run release-1.1-3](runs/ackdet_antenna_gated_route.png)
 
 ## Targets and results
 
-The table gives release 1.0's figures, which still describe the top. The gated partition's figures are in the
-section on release 1.1.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns (115 MHz) | setup +0.957 ns, hold +0.081 ns, both modes, every corner | release-1 |
-| core clock, top | 8.695 ns (115 MHz) | setup +0.692 ns, hold +0.153 ns, both modes, every corner | release-1 |
-| port-register clock skew, top | within 0.5 ns of the mean | 0.138 ns | release-1 |
-| flat timing, both levels, four instances | no negative slack | setup +0.529 ns (func, slow), hold +0.075 ns (fast) | make flat-timing in release-1 |
-| result latency without contention | within 6 cycles | 6 cycles for every result that met no other request, on RTL and on the synthesized and final netlists of both levels | make latency in release-1 |
-| placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +0.18 ns, top +0.20 ns | place-2 |
-| fingers carried in the workload | 1,024 | 1,024 | bench `test=workload`, release-1 |
-| lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload`, release-1 |
-| partition utilization | 52% | 52.0% as placed | make check-floorplan in release-1 |
-| cells as placed | about 141,000 (first plan 76,000) | 4 x 24,081 + 44,767 = 141,091 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers | make check-targets in release-1 |
-| outline | at most 1,369,000 um2 (partition), 7,947,000 um2 (top) | 1,368,954 um2, 7,946,049 um2 | release-1 |
-| SRAMs | 14 | 14 | release-1 (hand-off GDS read back) |
-| channels between partitions | at most 30 um | 19.74 to 20.16 um | make check-floorplan in release-1 |
-| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 903.42 um, empty | make check-floorplan in release-1 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.037%, top 0.458%, 0.495% together | release-1 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 17, top 26 and 18 | release-1 |
-| coverage | 90% of lines and branches | partition 98.7% and 96.3%, top 99.2% and 97.1% | release-1 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +1.462 ns, hold +0.031 ns, both modes, every corner | release-1.1-3 |
+| core clock, top | 8.695 ns (115 MHz) | setup +0.587 ns, hold +0.075 ns, both modes, every corner | release-1.1-3 |
+| port-register clock skew, top | within 0.5 ns of the mean | 0.354 ns | release-1.1-3 |
+| flat timing, both levels, four instances | no negative slack | setup +0.432 ns (func, slow), hold +0.001 ns (fast) | make flat-timing in release-1.1-3 |
+| result latency without contention | within 6 cycles | 6 cycles for every result that met no other request, on RTL and on the synthesized and final netlists of both levels | make latency in release-1.1-3 |
+| placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +1.06 ns, top +0.74 ns | release-1.1-3 |
+| fingers carried in the workload | 1,024 | 1,024 | bench `test=workload`, release-1.1-3 |
+| lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload`, release-1.1-3 |
+| partition utilization | 52% | 52.4% as placed | make check-floorplan in release-1.1-3 |
+| cells as placed | about 141,000 (first plan 76,000); release 1.1: at most 22,150 (partition) and 41,180 (top) by sign-off's count | 4 x 21,523 + 36,359 = 122,451 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers; sign-off's count, with antenna cells, 21,537 and 36,991 | make check-targets in release-1.1-3 |
+| power, typical corner, workload | release 1.1: at most 27.0 mW (partition), 150.0 mW (top with four partitions) | 24.32 mW, 125.72 mW | release-1.1-3 |
+| outline | at most 1,369,000 um2 (partition), 7,947,000 um2 (top) | 1,307,010 um2, 7,613,578 um2 | release-1.1-3 |
+| SRAMs | 14 | 14 | release-1.1-3 (hand-off GDS read back) |
+| channels between partitions | at most 30 um | 19.74 to 20.16 um | make check-floorplan in release-1.1-3 |
+| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 865.62 um, empty | make check-floorplan in release-1.1-3 |
+| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.034%, top 0.067%, 0.102% together | release-1.1-3 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 18, top 27 and 19 | release-1.1-3 |
+| coverage | 90% of lines and branches | partition 98.8% and 96.4%, top 99.2% and 97.1% | release-1.1-3 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
 `signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
@@ -51,20 +46,25 @@ as signed off.
 
 ## Release 1.1
 
-The RTL gates the core clock by register group: 51 gates in each partition over 1,840 of its 2,948 flops, and 213 in
-the top over 4,821 of its 6,303 (the specification's clocking section). Each gate is the kit's `sg13g2_slgcp_1`
-behind `rtl/common/clock_gate.sv`, its enable is exactly the load condition of its group, or reset for a group with
-an asynchronous reset, and its test enable is `scan_en`. Port registers, synchronizers, SRAM clocks and the
+The release is tagged `v1.1`. Its design and flow files are those of commit b252a6e, which a clean checkout built,
+signed off and wrote the hand-off views of with `make -j2 signoff` and `make handoff` (run release-1.1-3). The RTL
+gates the core clock by register group: 51 gates in each partition over 1,840 of its 2,948 flops, and 213 in the
+top over 4,821 of its 6,303 (the specification's clocking section). Each gate is the kit's `sg13g2_slgcp_1` behind
+`rtl/common/clock_gate.sv`, its enable is exactly the load condition of its group, or reset for a group with an
+asynchronous reset, and its test enable is `scan_en`. Port registers, synchronizers, SRAM clocks and the
 `radio_clk` domain stay on the free tree. Every bench run passes on the RTL with the same output as release 1.0,
 the new cases `single`, `together`, `behind` and `header` among them (an extra bench, since the bench holds twelve
-runs), with a result latency of 6 cycles, and every run also passes from random starts (`make random-start`). The
-flow traces clocks through the gates in scan stitching and in the floorplan check, splits clock buffers that the
-tree builder leaves over the fanout limit, removes the tree builder's balancing delay ahead of the partition's free
-registers, keeps the top's tree out of the channels between partitions while it is built, and moves a port
-register only within its own gate's subtree. The partition's outline was derived again from the gated netlist and
-placed at 52.4% (record outline-2), and the top's outline follows from it (2,198.88 x 3,462.48 um).
+runs), with a result latency of 6 cycles, and every run also passes from random starts (`make random-start`).
 
-| Figure, partition | Release 1.0 (release-1) | Release 1.1 (release-1.1-2) |
+The flow traces clocks through the gates in scan stitching and in the floorplan check, splits clock buffers that
+the tree builder leaves over the fanout limit, removes the tree builder's balancing delay ahead of the partition's
+free registers, keeps the top's tree out of the channels between partitions while it is built, moves a port
+register only within its own gate's subtree, traces the top's port registers through logic, and gives delay cells
+to the top's scan inputs that the hold repair would stall on. The partition's outline was derived again from the
+gated netlist and placed at 52.4% (record outline-2), and the top's outline follows from it (2,198.88 x 3,462.48
+um).
+
+| Figure, partition | Release 1.0 (release-1) | Release 1.1 (release-1.1-3) |
 |---|---|---|
 | power, typical corner, workload | 33.75 mW | 24.32 mW (target 27.0) |
 | power: clock network, flops, SRAMs, other logic | 12.94, 12.43, 6.59, 1.79 mW | 9.06, 7.23, 6.58, 1.44 mW |
@@ -72,42 +72,54 @@ placed at 52.4% (record outline-2), and the top's outline follows from it (2,198
 | die | 1,368,954 um2 | 1,307,010 um2 |
 | setup, hold | +0.957 ns, +0.081 ns | +1.462 ns, +0.031 ns |
 | port-register clock arrival, slow and fast | 1.520 ns, 0.664 ns | 1.612 ns, 0.700 ns (G1: within 0.1 ns) |
+| port-register skew, slow corner | 0.030 ns | 0.173 ns |
 
-| Figure, top with four partitions | Release 1.0 (release-1) | Gated top (gated-top-1, not signed off) |
+| Figure, top with four partitions | Release 1.0 (release-1) | Release 1.1 (release-1.1-3) |
 |---|---|---|
-| power, typical corner, workload | 200.05 mW | 125.84 mW (target 150.0) |
-| cells as placed, sign-off's count | 44,767 | 37,157 (target 41,180) |
+| power, typical corner, workload | 200.05 mW | 125.72 mW (target 150.0) |
+| the top's own power: clock network, flops, SRAMs and other logic | 30.7, 29.7, 4.7 mW | 19.83, 7.58, 1.05 mW |
+| cells as placed, sign-off's count | 44,767 | 36,991 (target 41,180) |
 | die | 7,946,049 um2 | 7,613,578 um2 |
-| setup, hold | +0.692 ns, +0.153 ns | +0.590 ns, +0.037 ns |
-| flat timing, func: setup at slow, hold at fast | +0.529 ns, +0.075 ns | +0.401 ns, +0.039 ns |
+| setup, hold | +0.692 ns, +0.153 ns | +0.587 ns, +0.075 ns |
+| port-register skew, slow corner | 0.138 ns | 0.354 ns |
+| flat timing, func: setup at slow, hold at fast | +0.529 ns, +0.075 ns | +0.432 ns, +0.001 ns |
 
-Closed in release 1.1: the partition signed off from a clean checkout with the release's power and cell goals
-judged and its port registers within G1, also under `signoff run --release` (record release-1.1-2); the review cases G1 to G5 entered with their
-covering runs (design review); the top's clock trunk that routed around the partitions (record top-trunk); the
-reset term missing from 18 of the partition's gate enables, which left gated registers unreset in simulation from
-a random start (record gated-top-1); a port register re-hung outside its gate's subtree; the two mutants that
-survived in gating logic, now caught by `behind` and `header` (`make survivors`); the budget chapter names the run
-that made its flat results, so a build leaves the checkout unchanged; the antenna areas stated as the views hold
-them; the partition's Liberty view compared with flat timing on every port path (record flat-liberty-2); the
-equivalence proofs carried over to the gated RTL. Release 1.1 carries no hand-off change: the hand-off views of
-record handoff-2 were not rebuilt, since the top is not signed off.
+Release 1.1 carries the hand-off changes of record handoff-2: one SDC per mode and corner, written with that
+corner's views and parasitics alone, and the antenna diodes kept in the hand-off netlist. A timer session on the
+views of release-1.1-3 gives sign-off's setup and hold slack in both modes at all three corners, at both levels, to
+the fourth decimal.
+
+Closed in release 1.1: both levels signed off from one clean checkout, also under `signoff run --release`, with the
+release's power and cell goals judged and the partition at 52% as placed (record release-1.1-3); the partition's
+port registers within G1; the review cases G1 to G5 entered with their covering runs (design review); the top's
+clock trunk that routed around the partitions (record top-trunk); the reset term missing from 18 of the
+partition's gate enables, which left gated registers unreset in simulation from a random start (record
+gated-top-1); a port register re-hung outside its gate's subtree; the top's hold repair that stalled on a scan
+input, and the delay cells that then overflowed global route (records release-1.1-2 and top-scan-delay); the three
+mutants that survived in gating logic, now caught by `behind`, `header` and `single` (`make survivors`); the lane-gate patch
+of G4 proved equivalent to the RTL and the early-store patch caught, by formal tasks (`make proofs`); the budget
+chapter names the run that made its flat results, so a build leaves the checkout unchanged; the antenna areas
+stated as the views hold them; the partition's Liberty view compared with flat timing on every port path (record
+flat-liberty-2); the equivalence proofs carried over to the gated RTL; the per-module sizing tables regenerated
+from the release build.
 
 Open in release 1.1:
 
-- The top is not signed off. Its one routed build (gated-top-1, before the fixes) failed the gate-level
-  simulation, the two equivalence checks and the port skew by 5 ps. The build with the fixes (release-1.1-2)
-  stopped in the top's clock tree stage: the hold repair stalled on one scan input beside a user-state SRAM and ran
-  out of buffers (RSZ-0060). With delay cells given to every scan input short of the hold margin ahead of the
-  repair (commit 6c870fb) the stage converged, and global routing then ended with two overflows in the gap beside
-  `u_antenna0` below the keep-out (GRT-0116). So the top has no routed layout, sign-off, flat timing, hand-off
-  views, strict antenna reading or `--release` run from the fixed RTL, and tag `v1.1` is not set.
-- Flat timing on the trial clock trees before the outline was frozen, and the regenerated per-module sizing
-  tables, were not run in this release. The partition's picture above is from run release-1.1.
-- The strict antenna reading of release-1.1-2's partition GDS finds 6 gates over the limit, all inside the lane 0
-  sample buffer's SRAM, with a cumulative ratio of up to 260.3 (the first 1.1 build's partition had none).
-  Sign-off's antenna check and the kit's deck pass them.
-- The gating check's bad input is not caught (see the open list below), and the random-start check's bad input is
-  caught at one of its nine gates only (verification chapter).
+- Flat timing on the trial clock trees before the outline was frozen was not run.
+- Flat timing reads the partition's worst hold path (`u_config.link_data[27]` to `u_config.entry[251]`, +0.031 ns
+  at the partition's sign-off) at +0.001 ns at the fast corner, on the kit's cell Liberty.
+- The strict antenna reading (`make antenna-strict`) of release-1.1-3 finds 6 gates over the limit in the
+  partition, all inside the lane 0 sample buffer's SRAM, at a cumulative ratio of up to 260.3, which the top's GDS
+  holds in each partition, and 4 gate shapes of the top's own at 200.6 (release 1.0: 205.9). Sign-off's antenna
+  check and the kit's deck pass them.
+- The top's mean clock arrival moved from 3.975 ns to 4.285 ns at the slow corner, so G1's 0.1 ns holds at the
+  partition only. The links and boundary scan chains keep +0.122 ns and +0.136 ns of hold at the fast corner in flat
+  timing (record release-1.1-3).
+- The partition's Liberty view still reads kinder than flat timing on most input pins: on the same cell library,
+  setup up to 0.409 ns (`scan_in[2]`) apart from the reset's crossing bound, and hold up to 0.100 ns (`cfg_data`);
+  outputs agree within 32 ps, and flat timing passes every pin (`make liberty-view` in release-1.1-3).
+- The gating check's bad input is not caught by any bench run, and the random-start check's bad input is caught at
+  one of its nine gates only (verification chapter).
 
 ## Release 1.0
 
@@ -205,7 +217,7 @@ packages it needs and checks that the rest is present.
 | `make gating`, `make gating-bad` | the extra bench's runs of waiting lanes on the RTL, in which a lane must stay idle after a result that waited at the result sender, and the two lane-gate patches that each of those runs must catch (`gating-bad` fails today, see the open list) |
 | `make survivors` | the three mutants in gating logic that survived the draws of the top and the partition, each applied to a copy of the RTL, where its extra bench run (`behind`, `header`, `single`) must fail, while the runs pass on the RTL |
 | `make random-start`, `make random-start-bad` | every bench run on the RTL from three random starts and from all ones, each of which must pass, and a patch that removes the reset term from gate enables, with which a run must fail |
-| `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; the top fails it on one gate, see the open list) |
+| `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; both levels fail it on gates inside the lane 0 sample buffer's SRAM, see the open list) |
 | `make module-sizes` | the per-module sizing tables of the floorplan chapter (`doc/module_sizes.rst`) from the synthesized netlists |
 | `make liberty-view` | every partition pin of the four instances timed on the partition's Liberty view as the top's sign-off times it, beside flat timing on both cell library revisions, with the comparison's bad inputs (after `make signoff`; release-1 fails it, see the open list) |
 | `make pictures` | the layout and clock pictures of `runs/` from the final databases, under `build/pictures` |
