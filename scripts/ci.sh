@@ -20,16 +20,20 @@ step() {
     fi
 }
 
-# the flow steps at 8 threads beside the simulations and proofs, which use the rest of the cores
+# The flow, proof and script-check steps run beside the simulations, which take most of the time.
 (
     step flow make ci-flow NUM_CORES=8 FLOW_VARIANT=ci
     step early-antenna make ci-early-antenna FLOW_VARIANT=ci
     step early-top make ci-early-top FLOW_VARIANT=ci
+    step proofs make proofs
+    step proofs-bad make proofs-bad
+    step budget-rule make budget-rule
+    step antenna-strict-bad make antenna-strict-bad
 ) &
-flow_steps=$!
+side_steps=$!
 
-step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna -j 6
-step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 6
+step signoff-antenna signoff run signoff/ackdet_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna -j 10
+step signoff-top signoff run signoff/ackdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 10
 step four-state tests/four_state/run.sh
 step four-state-bad bash -c '! tests/four_state/run.sh --bad'
 step latency tests/latency/run.sh
@@ -39,11 +43,7 @@ step gating tests/gating/run.sh
 step survivors tests/survivors/run.sh
 step random-start tests/random_start/run.sh
 step random-start-bad make random-start-bad
-step budget-rule make budget-rule
-step antenna-strict-bad make antenna-strict-bad
-step proofs make proofs
-step proofs-bad make proofs-bad
-wait $flow_steps
+wait $side_steps
 
 passed=$(grep -l '^PASS' build/ci/*.status | wc -l)
 failed=$(grep -l '^FAIL' build/ci/*.status | wc -l)
