@@ -284,6 +284,12 @@ holds them in the partition's cell. The top's own four gate shapes lie at x = 1,
 x = 1,945.5 um, y = 1,955.0 um, at ratios of 200.6 (release 1.0: one at 205.9). Sign-off's antenna check and the
 kit's deck pass all of them. The partition's run took 411 s and the top's 1,100 s.
 
+In the partition's database the SRAM's inputs nearest those gates, in the macro's bottom edge at y = 675.15 um,
+are ``A_ADDR[6]`` (x = 401.23 um) and ``A_ADDR[5]`` (x = 422.65 um). Both nets run from placement buffers
+(``place6642``, ``place6641``) and reach Metal5, as does ``A_ADDR[3]`` (x = 420.10 um), while the SRAM's other
+inputs there stay at or below Metal4. The gates were not traced to the pins, so the pairing rests on position
+alone.
+
 ``make liberty-view`` timed every partition pin as the top's sign-off times it, on the partition's Liberty view,
 beside flat timing with the kit's cell Liberty and with the platform's. Its bad inputs were each rejected, and it
 ended in error, as it does while the view reads kinder::
