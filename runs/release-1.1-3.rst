@@ -17,11 +17,12 @@ The second start ended at 05:22 UTC (2 h 06 min)::
     SIGNOFF PASS ackdet: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
 and every project script that ``make signoff`` runs after the two sign-off runs passed: flat timing in both modes
-at both corners and its bad input, the budget table, the scan shift through every chain (the partition's 4 chains of 2,928 flops, and
-the top's 20 chains of 18,009 flops with the partitions') and its cut chain, the targets, the floorplan checks, the four-state simulation and its bad input, the result latency on the RTL and on
-the synthesized and final netlists of both levels, the gating check, the survivors check and the 48 random-start
-runs. No ECO round was needed. The lock check is not applicable in a folder outside the project's own checkout;
-``signoff lock`` passes in the project's own. Nothing was waived and ``signoff/pending`` is empty.
+at both corners and its bad input, the budget table, the scan shift through every chain (the partition's 4 chains
+of 2,928 flops, and the top's 20 chains of 18,009 flops with the partitions') and its cut chain, the targets, the
+floorplan checks, the four-state simulation and its bad input, the result latency on the RTL and on the synthesized
+and final netlists of both levels, the gating check, the survivors check and the 48 random-start runs. No ECO round
+was needed. The lock check is not applicable in a folder outside the project's own checkout; ``signoff lock``
+passes in the project's own. Nothing was waived and ``signoff/pending`` is empty.
 
 ``signoff run --release`` on the same build then passed at both levels, with this release's goals judged::
 
@@ -69,8 +70,8 @@ Stage times
      - 28 min
 
 The partition's stages are those of the first start, from synthesis to placement, and of the second, from the
-clock tree on. The project's scripts took 30 min after the top's sign-off run. Stage times are minutes and seconds, with
-other runs on the machine.
+clock tree on. The project's scripts took 30 min after the top's sign-off run. Stage times are minutes and
+seconds, with other runs on the machine.
 
 Partition beside release 1.0
 ----------------------------
