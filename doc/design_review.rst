@@ -178,8 +178,8 @@ those of that release.
        0.700 ns against 1.520 and 0.664 ns), the top's mean clock arrival (4.285 ns at the slow corner against
        3.975 ns) with its port-register skew of 0.354 ns, and flat timing with hold at the fast corner on the
        links (+0.122 ns, ``cfg_data[4]`` of ``u_antenna2``) and the boundary scan chains (+0.136 ns,
-       ``scan_in[2]`` of ``u_antenna3``). The top's mean arrival over all registers moved by 0.31 ns, carried by
-       its gated registers, while its port registers arrive at about 3.98 ns on average at the slow corner.
+       ``scan_in[2]`` of ``u_antenna3``). The top's mean arrival over all registers moved by 0.31 ns, with about
+       5,050 registers 0.4 ns after the rest, while its port registers arrive at about 3.98 ns on average at the slow corner.
        Release 1.0's port registers were recorded only by their mean and skew, so G1 at the top is not shown.
    * - G2
      - Release 1.0 grew 5.4% from first placement to the routed layout. A height sized at exactly 52% from the

@@ -315,7 +315,8 @@ Open and not run
 The top's mean clock arrival over all its registers, from which its port budgets count, is 4.285 ns at the slow
 corner against release 1.0's 3.975 ns, 0.31 ns later. An OpenSTA session on sign-off's netlist, parasitics and
 constraints at the slow corner listed the late arrival at every register: about 1,250 registers at 3.9 to 4.3 ns
-and about 5,050 at 4.4 to 4.8 ns, the gated registers behind their gates, which carry the mean. The 94 port
+and about 5,050 at 4.4 to 4.8 ns, close to the top's 4,821 gated flops, which carry the mean. The registers were
+not sorted by gate. The 94 port
 registers with RTL names among the 126 that the flow traces arrive at 3.977 ns on average (late arrival over the
 derate of 1.05, which gives 4.284 ns for the mean of all registers), within 3.930 to 4.282 ns. That is about where
 release 1.0's mean lay, but release 1.0's port registers were not recorded apart from its mean and its skew of

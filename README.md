@@ -113,7 +113,7 @@ Open in release 1.1:
   holds in each partition, and 4 gate shapes of the top's own at 200.6 (release 1.0: 205.9). Sign-off's antenna
   check and the kit's deck pass them.
 - G1 is shown at the partition only. The top's mean clock arrival over all registers moved from 3.975 ns to
-  4.285 ns at the slow corner, carried by the gated registers, while its port registers arrive at about 3.98 ns on
+  4.285 ns at the slow corner, where about 5,050 registers arrive 0.4 ns after the rest, while its port registers arrive at about 3.98 ns on
   average. Release 1.0's own port-register arrivals were not recorded. The links and boundary scan chains keep
   +0.122 ns and +0.136 ns of hold at the fast corner in flat timing (record release-1.1-3).
 - The partition's Liberty view still reads kinder than flat timing on most input pins: on the same cell library,
