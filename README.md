@@ -112,10 +112,10 @@ Open in release 1.1:
   partition, all inside the lane 0 sample buffer's SRAM, at a cumulative ratio of up to 260.3, which the top's GDS
   holds in each partition, and 4 gate shapes of the top's own at 200.6 (release 1.0: 205.9). Sign-off's antenna
   check and the kit's deck pass them.
-- G1 is shown at the partition only. The top's mean clock arrival over all registers moved from 3.975 ns to
-  4.285 ns at the slow corner, where about 5,050 registers arrive 0.4 ns after the rest, while its port registers arrive at about 3.98 ns on
-  average. Release 1.0's own port-register arrivals were not recorded. The links and boundary scan chains keep
-  +0.122 ns and +0.136 ns of hold at the fast corner in flat timing (record release-1.1-3).
+- G1 is shown at the partition only. The top's mean clock arrival over all registers moved from 3.975 ns to 4.285
+  ns at the slow corner, where about 5,050 registers arrive 0.4 ns after the rest, while its port registers arrive
+  at about 3.98 ns on average. Release 1.0's own port-register arrivals were not recorded. The links and boundary
+  scan chains keep +0.122 ns and +0.136 ns of hold at the fast corner in flat timing (record release-1.1-3).
 - The partition's Liberty view still reads kinder than flat timing on most input pins: on the same cell library,
   setup up to 0.409 ns (`scan_in[2]`) apart from the reset's crossing bound, and hold up to 0.100 ns (`cfg_data`);
   outputs agree within 32 ps, and flat timing passes every pin (`make liberty-view` in release-1.1-3).
