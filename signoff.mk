@@ -16,9 +16,9 @@ ci-early-top:
 
 # the project's own sign-off scripts, which make signoff runs after the two signoff runs
 SIGNOFF_SCRIPTS = flat-timing flat-timing-bad budget-table scan-shift check-targets check-floorplan four-state latency gating \
-	survivors random-start
+	survivors random-start reset-term
 .PHONY: flat-timing flat-timing-bad budget-table budget-rule scan-shift check-targets four-state latency gating gating-bad handoff
-.PHONY: survivors random-start random-start-bad
+.PHONY: survivors random-start random-start-bad reset-term reset-term-bad
 
 # flat timing reads the netlists and parasitics that the two sign-off runs exported from the final layouts
 FLAT = build/own_checks/flat
@@ -131,6 +131,19 @@ random-start-bad:
 	! RANDOM_START_WORK=$(RANDOM_START)/bad tests/random_start/run.sh --bad > $(RANDOM_START)/bad.log
 	grep ': BENCH FAIL' $(RANDOM_START)/bad.log
 	@echo "the random starts catch gate enables without their reset term"
+
+# every clock gate of both levels whose registers have an asynchronous reset, proved open while that reset is
+# asserted, and the random-start check's patch, which must fail at exactly the nine gates it changes
+RESET_TERM = build/own_checks/reset_term
+reset-term:
+	RESET_TERM_WORK=$(RESET_TERM)/rtl tests/reset_term/run.sh
+
+reset-term-bad:
+	mkdir -p $(RESET_TERM)
+	! RESET_TERM_WORK=$(RESET_TERM)/bad tests/reset_term/run.sh --bad > $(RESET_TERM)/bad.log
+	grep -E '^(FAIL|ERROR)|^bad input' $(RESET_TERM)/bad.log
+	grep -q '^RESET TERM BAD INPUT CAUGHT: FAIL on exactly the 9 gates' $(RESET_TERM)/bad.log
+	@echo "the reset-term check catches every gate enable that the patch leaves without its reset term"
 
 # antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and a bad input
 # (an SRAM input with 300 um of Metal2 and nothing else) that must fail. make signoff leaves it out, because the

@@ -29,6 +29,8 @@ step() {
     step proofs-bad make proofs-bad
     step budget-rule make budget-rule
     step antenna-strict-bad make antenna-strict-bad
+    step reset-term tests/reset_term/run.sh
+    step reset-term-bad make reset-term-bad
 ) &
 side_steps=$!
 
@@ -48,4 +50,4 @@ wait $side_steps
 passed=$(grep -l '^PASS' build/ci/*.status | wc -l)
 failed=$(grep -l '^FAIL' build/ci/*.status | wc -l)
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 17 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 19 ] && [ "$failed" -eq 0 ]
