@@ -393,6 +393,11 @@ Known weaknesses
 - ``header`` holds one USER header across one close, so it catches a stuck setpoint-copy gate of user 11 alone.
   The same fault in the copy of another user needs a header of that user held across a close of its own, and the
   draw may pick any of the 64 copies.
+- The random starts catch a missing reset term at ``u_gate_entry_valid`` alone, and the other eight gates of their
+  bad input are caught only by the reset-term check, which reads the RTL and not the netlists.
+- The reset-term check counts a register with a synchronous reset as one without reset, so a gated group with a
+  synchronous clear would be reported as not applicable. The specification allows no such group, and no check
+  confirms that none exists.
 
 Other simulations
 -----------------
@@ -582,6 +587,45 @@ the reset is released. From all ones every partition reset falls at time 0, so t
 seven failures come from ``u_gate_entry_valid``. A patch of that gate alone fails the same seven runs with the same
 lines, and a patch of the other eight gates alone passes all 48, so the check does not cover a missing reset term at
 ``u_gate_sweep`` or in ``lane_post``.
+
+``tests/reset_term/run.sh`` checks the reset term of every gate from the structure of the RTL. It elaborates each
+level in Yosys (``read_slang``) with the kit's SRAM macros and ``sg13g2_slgcp_1`` as black boxes, and the
+partition as a black box in the top, and flattens it. For each gate it collects the registers clocked from the
+gate's output and takes their asynchronous reset with its active level. A gate whose registers have no
+asynchronous reset is reported as not applicable, and a gate whose registers have different resets fails. For
+every other gate, Yosys ``sat`` proves that the enable is 1 whenever the reset is asserted, on the enable's
+combinational cone with every register output and input left free. A second ``sat`` run must find the reset
+asserted in the same cone, so that no proof passes because the reset cannot be asserted. A failed or unfinished
+proof, a register type or a load of a gated clock that the check does not handle, a tool error, and a gate count
+that differs from the specification (Clocking) each fail the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates found
+     - Specification
+     - Pass
+     - Not applicable
+   * - ``ackdet_antenna``
+     - 51
+     - 51
+     - 36
+     - 15
+   * - ``ackdet``
+     - 213
+     - 213
+     - 67
+     - 146
+
+Every gate that passes has the level's distributed core reset (``core_reset_n``, active low) on its registers. The
+gates without an asynchronous reset are the SRAM read registers, the entries of the configuration receiver, the
+result receivers and the decision queue, and the result sender's buffers. The run takes 8 s. ``make reset-term``
+runs the check, and ``make signoff`` and CI run it too. Its ``--bad`` mode applies ``no_reset_term.patch`` to a copy
+of the RTL and must fail at exactly the nine gates that the patch changes, in every instance, with no other gate
+failing. ``make reset-term-bad`` passes only then, and CI runs it. With the patch the nine gates fail in all 16 of
+their instances in the partition (seven ``lane_post`` gates in each of two lanes, ``u_gate_entry_valid`` and
+``u_gate_sweep``), and the other 87 gates with a reset still pass.
 
 ``scripts/antenna_strict.py`` (``make antenna-strict``) runs a copy of the kit's antenna deck, written at run time,
 in which a metal counts toward a gate's cumulative ratio until a diffusion joins the net at that metal, on both

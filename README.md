@@ -119,8 +119,9 @@ Open in release 1.1:
 - The partition's Liberty view still reads kinder than flat timing on most input pins: on the same cell library,
   setup up to 0.409 ns (`scan_in[2]`) apart from the reset's crossing bound, and hold up to 0.100 ns (`cfg_data`);
   outputs agree within 32 ps, and flat timing passes every pin (`make liberty-view` in release-1.1-3).
-- The gating check's bad input is not caught by any bench run, and the random-start check's bad input is caught at
-  one of its nine gates only (verification chapter).
+- The gating check's bad input is not caught by any bench run, and the random-start check's bad input is caught by
+  the random starts at one of its nine gates only. The reset-term check (`make reset-term`) catches all nine on the
+  RTL, but does not look at synchronous resets or at the netlists (verification chapter).
 
 ## Release 1.0
 
@@ -209,7 +210,7 @@ packages it needs and checks that the rest is present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the gating check on the RTL, the survivors check, the random-start check and its bad input, the budget revision's rule on the committed flat results, the strict antenna check's bad input, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
+| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants at both levels, the four-state simulation, the result latency check on the RTL and its delayed-write build, the gating check on the RTL, the survivors check, the random-start check and its bad input, the reset-term check and its bad input, the budget revision's rule on the committed flat results, the strict antenna check's bad input, the equivalence proofs and their bad inputs, the flow through global placement of the partition with its stage and floorplan checks, and `signoff --early` on both levels |
 | `make top` | the partition to GDS and views, then the top to GDS |
 | `make proofs`, `make proofs-bad` | the equivalence proofs of `formal/`, with the lane invariant and the lane-gate miter, and the non-equivalent mutants and patched copies that each must reject |
 | `make eco-top` | an ECO round on the routed top from its sign-off parasitics, with the edits of `flow/ackdet/eco.tcl`, routed and finished as the flow variant `eco` (after `make signoff`) |
@@ -218,6 +219,7 @@ packages it needs and checks that the rest is present.
 | `make gating`, `make gating-bad` | the extra bench's runs of waiting lanes on the RTL, in which a lane must stay idle after a result that waited at the result sender, and the two lane-gate patches that each of those runs must catch (`gating-bad` fails today, see the open list) |
 | `make survivors` | the three mutants in gating logic that survived the draws of the top and the partition, each applied to a copy of the RTL, where its extra bench run (`behind`, `header`, `single`) must fail, while the runs pass on the RTL |
 | `make random-start`, `make random-start-bad` | every bench run on the RTL from three random starts and from all ones, each of which must pass, and a patch that removes the reset term from gate enables, with which a run must fail |
+| `make reset-term`, `make reset-term-bad` | a proof in Yosys that every clock gate of both levels is open while the asynchronous reset of its registers is asserted, and the random-start patch, with which exactly its nine gates must fail |
 | `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; both levels fail it on gates inside the lane 0 sample buffer's SRAM, see the open list) |
 | `make module-sizes` | the per-module sizing tables of the floorplan chapter (`doc/module_sizes.rst`) from the synthesized netlists |
 | `make liberty-view` | every partition pin of the four instances timed on the partition's Liberty view as the top's sign-off times it, beside flat timing on both cell library revisions, with the comparison's bad inputs (after `make signoff`; release-1 fails it, see the open list) |
