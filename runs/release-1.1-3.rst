@@ -32,6 +32,13 @@ passes in the project's own. Nothing was waived and ``signoff/pending`` is empty
 Both release runs note what they leave out: DRC inside the kit's SRAMs (black boxes), the kit's extra rules ("this
 is a release of over 10,000 cells") and density.
 
+A second clean clone, of commit 97aeca5 (tagged ``v1.1``, with the same design and flow files), ran the same
+command without a stop, with ``RUN_NAME=release-1.1-3``, from 06:24 to 08:15 UTC (1 h 51 min, beside a CI run for
+part of it). It ended in SIGNOFF PASS at both levels with all 93 figures of each level's ``report.json`` equal to
+this build's, the same flat timing, and every project script passing, and it left the checkout unchanged
+(``git status`` empty, ``doc/budget.rst`` and ``runs/signoff.csv`` written byte for byte). The ``--release`` runs,
+``make handoff`` and the strict antenna reading were not repeated on that clone.
+
 Stage times
 -----------
 

@@ -11,7 +11,8 @@ power-control decision per user every 1.25 ms.
 
 **Status: release 1.1 is signed off at both levels.** Release 1.1 gates the core clock by register group. A clean
 checkout of commit b252a6e gave SIGNOFF PASS at both levels, also under `signoff run --release`, with the release's
-power and cell goals judged (run release-1.1-3). The top with its four partitions takes 125.72 mW (release 1.0:
+power and cell goals judged (run release-1.1-3). A second, uninterrupted clean clone of the tagged commit
+repeated every sign-off figure and left the checkout unchanged. The top with its four partitions takes 125.72 mW (release 1.0:
 200.05 mW) and the partition 24.32 mW (33.75 mW). The release is tagged `v1.1`. Release 1.0 is commit 1021a13
 (tag `v1.0`). The list of open items (`signoff/pending`) is empty.
 
