@@ -602,3 +602,14 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0
      - 36,991 (sign-off's count)
      - 7,613,578 (die)
+   * - release-1.1-3, second clone
+     - 97aeca5 (tag ``v1.1``)
+     - both levels
+     - uninterrupted clean checkout, ``make -j2 signoff``: SIGNOFF PASS at both levels, every figure equal to release-1.1-3's, checkout left unchanged (record release-1.1-3)
+     - +1.462, +0.587 (signoff)
+     - 0.00
+     - +0.031, +0.075 (signoff)
+     - 0
+     - 0
+     - 21,537 and 36,991 (sign-off's count)
+     - 1,307,010 and 7,613,578 (die)
