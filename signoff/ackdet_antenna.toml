@@ -107,7 +107,7 @@ reason = "the core side's ready into radio_clk, and the sample FIFO's Gray-coded
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.entry"]
-reason = "sample FIFO words are written a full radio cycle before the write pointer that covers them crosses, and read only under the synchronized pointer"
+reason = "a sample FIFO word and the write pointer that covers it leave at the same radio_clk edge, and the word is read only after the pointer has passed its two synchronizer flops, at least one core period later, while the maximum delay of 8.695 ns bounds the word's path to the buffer writer"
 
 [[crossing]]
 scheme = "reset"

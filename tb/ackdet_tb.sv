@@ -189,7 +189,12 @@ module ackdet_tb;
     return kind == 1 ? "power-control" : "ACK";
   endfunction
 
+  // the zero state follows state 1, so the run of 14 zeros becomes 15 and the period 32,768
   function automatic logic [14:0] pn_step(logic [14:0] state, logic [14:0] taps);
+    if (state == 15'd1)
+      return 15'd0;
+    if (state == 15'd0)
+      return 15'h4000;
     return {^(state & taps), state[14:1]};
   endfunction
 

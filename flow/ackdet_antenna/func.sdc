@@ -63,7 +63,8 @@ set_output_delay {*}$radio -max $scan_output_ns [get_ports {scan_out[0]}]
 set_output_delay {*}$radio -min 0 [get_ports {scan_out[0]}]
 
 # crossings
-# radio to core passes only through synchronizers, so the data delay alone is bounded
+# radio to core passes through synchronizers and the sample FIFO, whose words leave with their write pointer and
+# are read only after it has passed two core flops, so one core period bounds the data delay alone
 set_max_delay -ignore_clock_latency -from [get_clocks radio_clk] -to [get_clocks core_clk] $crossing_max_ns
 # core to radio passes only through synchronizers, so the data delay alone is bounded
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks radio_clk] $crossing_max_ns

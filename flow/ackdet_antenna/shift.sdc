@@ -39,7 +39,8 @@ set_output_delay {*}$core -max $shift_output_ns $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # crossings
-# radio to core passes only through synchronizers, so the data delay alone is bounded
+# radio to core passes through synchronizers and the sample FIFO, whose words leave with their write pointer and
+# are read only after it has passed two core flops, so one core period bounds the data delay alone
 set_max_delay -ignore_clock_latency -from [get_clocks radio_clk] -to [get_clocks core_clk] $crossing_max_ns
 # core to radio passes only through synchronizers, so the data delay alone is bounded
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks radio_clk] $crossing_max_ns

@@ -38,6 +38,7 @@ module ackdet_antenna #(
   logic [7:0]               write_address;
   logic [63:0]              write_data;
   logic [13:0]              write_position;
+  logic                     position_valid;
   logic                     marker_valid;
   logic [3:0]               marker_group;
   logic [LANES-1:0]         ctx_request;
@@ -137,6 +138,7 @@ module ackdet_antenna #(
     .buffer_address (write_address),
     .buffer_data    (write_data),
     .write_position (write_position),
+    .position_valid (position_valid),
     .marker_valid   (marker_valid),
     .marker_group   (marker_group)
   );
@@ -239,6 +241,7 @@ module ackdet_antenna #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .write_position  (write_position),
+    .position_valid  (position_valid),
     .scan_request    (scan_request),
     .scan_finger     (scan_finger),
     .scan_grant      (scan_grant),

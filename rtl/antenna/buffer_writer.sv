@@ -10,6 +10,7 @@ module buffer_writer (
   output logic [7:0]  buffer_address,
   output logic [63:0] buffer_data,
   output logic [13:0] write_position,
+  output logic        position_valid,
   output logic        marker_valid,
   output logic [3:0]  marker_group
 );
@@ -40,11 +41,14 @@ module buffer_writer (
     .gated_clk   (position_clk)
   );
 
+  // after a core reset the position holds sample time only from the first word written
   always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_position <= 14'd0;
+      position_valid <= 1'b0;
     end else begin
       write_position <= {next_word, 2'b00};
+      position_valid <= 1'b1;
     end
   end
 

@@ -4,6 +4,7 @@ module finger_scheduler #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [13:0]              write_position,
+  input  logic                     position_valid,
   output logic                     scan_request,
   output logic [7:0]               scan_finger,
   input  logic                     scan_grant,
@@ -94,7 +95,7 @@ module finger_scheduler #(
         end
         READ: begin
           if (scan_data_valid) begin
-            due   <= scan_enable && age >= 14'd260 && !age[13];
+            due   <= position_valid && scan_enable && age >= 14'd260 && !age[13];
             state <= CHECK;
           end
         end

@@ -40,12 +40,12 @@ module lane_context (
     logic        long_code_clk;
 
     // code generators, two chips per step
-    lane_code_step #(.WIDTH(15), .TAPS(15'h23A1)) u_step_pn_i (
+    lane_code_step #(.WIDTH(15), .TAPS(15'h23A1), .INSERTED_ZERO(1'b1)) u_step_pn_i (
         .state    (pn_i),
         .advanced (next_pn_i)
     );
 
-    lane_code_step #(.WIDTH(15), .TAPS(15'h1C79)) u_step_pn_q (
+    lane_code_step #(.WIDTH(15), .TAPS(15'h1C79), .INSERTED_ZERO(1'b1)) u_step_pn_q (
         .state    (pn_q),
         .advanced (next_pn_q)
     );
