@@ -154,7 +154,9 @@ Clocks and resets
      - Functional mode
      - Shift mode
    * - ``core_clk``
-     - 8.695 ns (115 MHz) or slower
+     - 8.695 ns (115 MHz), which the full load of 256 fingers per partition needs. A slower clock carries fewer
+       fingers, and none below 12.3 MHz, where a scheduler pass of 1,280 cycles outlasts the 104.2 us between two
+       batches of a finger.
      - 40 ns
    * - ``radio_clk``
      - 101.725 ns (9.8304 MHz), no phase relation to ``core_clk``

@@ -372,7 +372,8 @@ Decision words
      - ``2'b01``
      - ``2'b10``
    * - 29
-     - overflow: a decision was dropped since the previous decision entered the queue
+     - overflow: a decision was dropped since the previous decision entered the queue. A reset clears the
+       overflow flag with the queue.
      - overflow, as for power control
    * - 28:23
      - user

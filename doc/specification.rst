@@ -67,17 +67,20 @@ is taken after one step from that of chip ``k``.
      - ``42'h0A8E6F04EF``
 
 A masked long-code sequence is the unmasked sequence shifted in time, so the searcher gives each finger the
-register state whose bit 0 is its user's masked code, and no mask is stored. The short PN registers have no
-inserted chip after the run of 14 zeros, so their period is 32,767 chips. The searcher gives every finger's code
-states for the first chip of the batch at which it starts.
+register state whose bit 0 is its user's masked code, and no mask is stored. The short PN registers insert a zero
+after the run of 14 zeros, so state 1 is followed by the zero state and the zero state by ``15'h4000``. Every other
+step is the plain step above, so both short PN sequences have a period of 32,768 chips, and every 15-bit state,
+zero included, is a legal finger state. The searcher gives every finger's code states for the first chip of the
+batch at which it starts.
 
 Sample time and chip time
 -------------------------
 
 Each partition counts strobes from the release of its radio reset, discarded samples included, and a core reset
 does not disturb the count. The first strobe seen at or after the third rising edge of ``radio_clk`` after
-``radio_rst_n`` rises at the top is sample 0. The four partitions receive one synchronized radio reset, so they
-agree on sample time. Sample time ``t`` is chip time ``t / 2``. A group is 1,536 chips, so group ``g`` of a
+``radio_rst_n`` rises at the top is sample 0. At a partition's own pins, sample 0 is the first strobe at or after
+the first rising edge of ``radio_clk`` at which ``radio_rst_n`` is high. The four partitions receive one
+synchronized radio reset, so they agree on sample time. Sample time ``t`` is chip time ``t / 2``. A group is 1,536 chips, so group ``g`` of a
 user's time spans chips ``1536 g`` to ``1536 g + 1535``, and its chips arrive at an antenna later by the path's
 delay.
 
@@ -100,11 +103,13 @@ Buffer writer
 
 The writer takes each word from the FIFO and writes it into every lane buffer at address ``W mod 256``. A buffer
 holds 256 words, that is 512 chips. The write takes one cycle of each buffer's single port, about once every 187
-core cycles. The write position ``p`` is the sample time one past the last sample written, ``4 (W + 1)``.
+core cycles. The write position ``p`` is the sample time one past the last sample written, ``4 (W + 1)``. After a
+core reset ``p`` holds sample time only from the first word written, and no finger is due before that word.
 
 The writer also sends a chip-time marker for group ``g`` when it writes word ``768 g + 1152``, that is when the
-sample stream passes ``1536 (g + 1) + 768`` chips. The 768 chips of guard cover the largest finger delay
-(256 chips) and the longest wait of a due finger.
+sample stream passes ``1536 (g + 1) + 768`` chips. After a radio reset the first marker is that of group 0, at
+word 1,152. The 768 chips of guard cover the largest finger delay (256 chips) and the longest wait of a due
+finger.
 
 Scheduler
 ~~~~~~~~~
@@ -112,7 +117,8 @@ Scheduler
 A finger is due when it is enabled and its age ``(p - start) mod 16384`` lies from 260 to 8,191 samples, that is
 when the buffer holds its whole next batch and the word after it. An age of 8,192 or more means the batch lies in
 the future. The scheduler reads word 0 of each finger in turn, in index order and in cycles that the context port
-has free, and queues each due finger that no lane holds and that is not already queued. The queue holds four
+has free, and queues each due finger that no lane holds and that is not already queued. Without competing
+accesses a pass takes 5 cycles per finger, 1,280 cycles for 256 fingers. The queue holds four
 fingers. When it is full the scheduler waits at the finger it has found. A due finger is therefore queued within
 one pass, and lanes take fingers in queue order, so fingers are served in order of arrival to within one pass of
 the scheduler.
@@ -226,7 +232,8 @@ energy. It then makes the next group current.
 Decision queue
 ~~~~~~~~~~~~~~
 
-The queue holds 128 decisions, one group's worth of 64 power-control and 64 ACK decisions. The combiner never
+The queue holds 128 decisions, the one in the output register included, which is one group's worth of 64
+power-control and 64 ACK decisions. The combiner never
 waits for it. The output register at the east pins advances at every edge at which ``dec_valid`` and ``dec_ready``
 are both high, and a decision that finds the queue full is dropped and flagged in the next one.
 
