@@ -30,7 +30,7 @@ flat_run = FLAT_OUT=$(if $(4),$(4),$(FLAT)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v FLAT_PARTITION_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v \
 	FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(CORNER_NAME_$(2)).spef \
 	FLAT_PARTITION_SPEF=$(if $(3),$(3),$(SIGNOFF_PARTITION)/parasitics/$(CORNER_NAME_$(2)).spef) \
-	FLAT_TOP_SDC=$(SIGNOFF_TOP)/timing/$(1)/$(CORNER_NAME_$(2))/effective.sdc \
+	FLAT_TOP_SDC=$(if $(5),$(5),$(SIGNOFF_TOP)/timing/$(1)/$(CORNER_NAME_$(2))/effective.sdc) \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 flat-timing:
@@ -41,14 +41,21 @@ flat-timing:
 		tail -n 6 $(FLAT)/$(mode)_$(corner).log;)) \
 	exit $$status
 
-# one net of the partition's parasitics left out must fail
+# one net of the partition's parasitics left out must fail, and so must a core clock 2 ns shorter
 flat-timing-bad:
-	mkdir -p $(FLAT)/bad
+	mkdir -p $(FLAT)/bad $(FLAT)/bad_period
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
 		$(SIGNOFF_PARTITION)/parasitics/$(CORNER_NAME_slow).spef > $(FLAT)/bad/partition_missing_net.spef
 	! $(call flat_run,func,slow,$(FLAT)/bad/partition_missing_net.spef,$(FLAT)/bad) > $(FLAT)/bad/log 2>&1
 	grep -q '^FAIL flat timing: .* loaded drivers have no parasitics' $(FLAT)/bad/log
 	@echo "flat_timing.tcl rejects a partition SPEF with one net left out"
+	sed -E '/create_clock.*-name core_clk/ s/-period [0-9.]+/-period 6.695/' \
+		$(SIGNOFF_TOP)/timing/func/$(CORNER_NAME_slow)/effective.sdc > $(FLAT)/bad_period/func.sdc
+	grep -q 'create_clock.*-name core_clk.*-period 6.695' $(FLAT)/bad_period/func.sdc
+	! $(call flat_run,func,slow,,$(FLAT)/bad_period,$(FLAT)/bad_period/func.sdc) > $(FLAT)/bad_period/log 2>&1
+	grep -q '^flat func slow: every loaded net annotated' $(FLAT)/bad_period/log
+	grep -q '^FAIL flat timing: negative slack' $(FLAT)/bad_period/log
+	@echo "flat_timing.tcl rejects negative setup slack from a core clock of 6.695 ns"
 
 # the partition's own port slacks on the revised layout, then the table; the table checks the revision's rule
 # The table names the run that made the flat results, never their file dates, so a build with the same inputs and

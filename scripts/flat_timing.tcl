@@ -181,9 +181,16 @@ puts "flat $mode $corner: every loaded net annotated"
 
 # summary
 set summary {}
+set negative {}
 foreach {check delay} {setup max hold min} {
     set wns [worst_slack -$delay]
     set tns [total_negative_slack -$delay]
+    if {![string is double -strict $wns] || abs($wns) >= 1e20 || ![string is double -strict $tns]} {
+        fail "no $check slack in mode $mode at corner $corner (WNS $wns, TNS $tns)"
+    }
+    if {$wns < 0} {
+        lappend negative [format "%s WNS %.3f ns" $check $wns]
+    }
     lappend summary [format "%s WNS %.3f ns TNS %.3f ns" $check $wns $tns]
     puts [format "flat %s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $corner $check $wns $tns]
 }
@@ -285,3 +292,9 @@ foreach port [get_ports *] {
 close $file
 unsuppress_msg 1010
 puts "flat $mode $corner: $rows top ports written to $run.ports.tsv"
+
+# the tables above are written first, so a miss can still be read pin by pin
+if {[llength $negative]} {
+    fail "negative slack in mode $mode at corner $corner: [join $negative {, }]"
+}
+puts "flat $mode $corner: no negative slack"
