@@ -52,12 +52,21 @@ def step(state, taps, width):
     return (state >> 1) | (feedback << (width - 1))
 
 
+def short_step(state, taps, width=PN_WIDTH):
+    # the zero state comes between state 1 and the top bit alone, so the run of 14 zeros becomes 15
+    if state == 1:
+        return 0
+    if state == 0:
+        return 1 << (width - 1)
+    return step(state, taps, width)
+
+
 @functools.lru_cache(maxsize=1 << 16)
-def code_run(state, taps, width):
+def code_run(state, taps, width, advance=step):
     bits = np.empty(BATCH_CHIPS, dtype=np.int64)
     for k in range(BATCH_CHIPS):
         bits[k] = state & 1
-        state = step(state, taps, width)
+        state = advance(state, taps, width)
     return bits, state
 
 
@@ -148,8 +157,8 @@ class Result:
 
 
 def despread(on_time_i, on_time_q, finger):
-    pn_i_bits, pn_i_next = code_run(finger.pn_i, PN_I_TAPS, PN_WIDTH)
-    pn_q_bits, pn_q_next = code_run(finger.pn_q, PN_Q_TAPS, PN_WIDTH)
+    pn_i_bits, pn_i_next = code_run(finger.pn_i, PN_I_TAPS, PN_WIDTH, short_step)
+    pn_q_bits, pn_q_next = code_run(finger.pn_q, PN_Q_TAPS, PN_WIDTH, short_step)
     long_bits, long_next = code_run(finger.long_code, LONG_CODE_TAPS, LONG_CODE_WIDTH)
     sign_i = 1 - 2 * (pn_i_bits ^ long_bits)
     sign_q = 1 - 2 * (pn_q_bits ^ long_bits)

@@ -60,19 +60,19 @@ def xorshift(state):
     return state
 
 
-def code_bits(state, taps, width, chips):
+def code_bits(state, taps, width, chips, advance=model.step):
     bits = np.empty(chips, dtype=np.int64)
     for c in range(chips):
         bits[c] = state & 1
-        state = model.step(state, taps, width)
+        state = advance(state, taps, width)
     return bits
 
 
-def code_states(state, taps, width, chips):
+def code_states(state, taps, width, chips, advance=model.step):
     states = [0] * chips
     for c in range(chips):
         states[c] = state
-        state = model.step(state, taps, width)
+        state = advance(state, taps, width)
     return states
 
 
@@ -87,8 +87,8 @@ def synthesize(case):
     """Samples of every antenna, as the bench builds them from the case's signal table."""
     length = case.length
     chips = length // 2 + 1
-    pn_i = code_bits(case.pn_i, model.PN_I_TAPS, model.PN_WIDTH, chips)
-    pn_q = code_bits(case.pn_q, model.PN_Q_TAPS, model.PN_WIDTH, chips)
+    pn_i = code_bits(case.pn_i, model.PN_I_TAPS, model.PN_WIDTH, chips, model.short_step)
+    pn_q = code_bits(case.pn_q, model.PN_Q_TAPS, model.PN_WIDTH, chips, model.short_step)
     c = np.arange(chips)
     walsh = 1 - 2 * (c >> 2 & 1)
     transmitted = []
@@ -224,8 +224,8 @@ class Case:
         return self.paths[-1]
 
     def prepare_codes(self, chips):
-        self.pn_i_states = code_states(self.pn_i, model.PN_I_TAPS, model.PN_WIDTH, chips)
-        self.pn_q_states = code_states(self.pn_q, model.PN_Q_TAPS, model.PN_WIDTH, chips)
+        self.pn_i_states = code_states(self.pn_i, model.PN_I_TAPS, model.PN_WIDTH, chips, model.short_step)
+        self.pn_q_states = code_states(self.pn_q, model.PN_Q_TAPS, model.PN_WIDTH, chips, model.short_step)
         self.long_states = [code_states(t.long_code, model.LONG_CODE_TAPS, model.LONG_CODE_WIDTH, chips)
                             for t in self.transmitters]
 
