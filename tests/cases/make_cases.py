@@ -76,6 +76,13 @@ def code_states(state, taps, width, chips, advance=model.step):
     return states
 
 
+def run_end_state(taps, chip):
+    """The short PN state at chip 0 whose run of 14 zeros ends at the given chip, so that the inserted zero follows
+    it."""
+    states = code_states(1, taps, model.PN_WIDTH, 1 << model.PN_WIDTH, model.short_step)
+    return states[-(chip - 14) % len(states)]
+
+
 def symbol_code(symbols):
     code = 0
     for group, symbol in enumerate(symbols):
@@ -1722,6 +1729,100 @@ def build_header():
     return case
 
 
+def inserted(settings=None):
+    settings = settings or {}
+    case = Case("inserted", 20.0, seed=179)
+    case.noise_bits = 5
+    case.initial_phases = (2, 2, 2, 2)
+
+    # The run of 14 zeros ends at chip 300 of the in-phase code and at chip 301 of the quadrature code, so both
+    # inserted chips fall in batch 2, one at each of the two code steps that the lane takes per cycle.
+    case.pn_i = run_end_state(model.PN_I_TAPS, 300)
+    case.pn_q = run_end_state(model.PN_Q_TAPS, 301)
+    path = case.path(0, case.transmitter(5, pilot=8, ack=0, symbols=()), 140, magnitude=160)
+    case.prepare_codes(2 * model.GROUP_CHIPS)
+    case.paths_by_finger = {17: path}
+    threshold, setpoint = settings.get(5, (1023, 16))
+    case.write_user(0, 5, True, threshold, setpoint)
+    case.write_finger(0, 0, 17, case.finger(path, 0, 0))
+    case.end(model.marker_sample(0) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_inserted():
+    draft = inserted()
+    draft.evaluate()
+    group0 = sorted((item for item in draft.results[0] if item.result.group == 0), key=lambda item: item.result.start)
+    if len(group0) != model.BATCHES_PER_GROUP or any(item.optional for item in group0):
+        raise model.ModelError(f"user 5 has {len(group0)} results in group 0, expected twelve that are certain")
+    setpoint = choose_setpoint(group0, False)
+
+    # A lane that misses the inserted chips loses the pilot from batch 2 on while its noise energy grows. The
+    # setpoint must turn the power-control bit even if those batches lose their pilot energy and no more.
+    lost = [dataclasses.replace(item, result=dataclasses.replace(item.result, pilot_energy=0)) if batch >= 2 else item
+            for batch, item in enumerate(group0)]
+    bits = model.power_bound(group0, setpoint)[1], model.power_bound(lost, setpoint)[1]
+    if bits != ((0,), (1,)):
+        raise model.ModelError(f"setpoint {setpoint} gives the power-control bits {bits}, not 0 and then 1")
+    case = inserted({5: (1023, setpoint)})
+    case.evaluate()
+    power = [item for _, item in case.expectations if item.kind == model.KIND_POWER and item.user == 5]
+    if len(power) != 1 or not power[0].required or power[0].raises != (0,) or power[0].count != (12, 12):
+        raise model.ModelError(f"user 5 has no certain power-control decision of twelve results: {power}")
+    return case
+
+
+def restart():
+    case = Case("restart", 20.0, seed=181)
+    case.noise_bits = 3
+    case.initial_phases = (2, 2, 2, 2)
+
+    # The core reset comes 200 samples before the marker of group 2, at a sample time from 8,192 to 15,383. The
+    # close of group 2 then realigns the user after the writes that follow the reset and before finger 4's first
+    # batch is due, so every result the finger sends afterwards is counted.
+    reset = model.marker_sample(2) - 200
+    transmitter = case.transmitter(9, pilot=8, ack=0, symbols=())
+    first = case.path(1, transmitter, (reset + 135) % model.BATCH_SAMPLES, magnitude=60)
+    second = case.path(1, transmitter, 70, magnitude=60)
+    case.prepare_codes(6 * model.GROUP_CHIPS)
+    case.paths_by_finger = {4: first, 18: second}
+    case.write_user(0, 9, True, 1023, 16)
+    case.write_finger(0, 1, 4, case.finger(first, 0, 1))
+
+    # After the reset the searcher writes the user and finger 4 again at once, with a start 135 samples ahead of
+    # the reset, which a write position still at zero reads as stale. The scheduler begins its pass at finger 0
+    # when the partition's sweep ends, and at this radio period it reaches finger 4 after the finger is written
+    # but before the first sample word after ready, a gap of about 30 cycles. As in single, the placement holds
+    # only for the present cycle timing.
+    case.core_reset(reset, hold_cycles=3)
+    case.write_user(reset, 9, True, 1023, 16)
+    group, batch = divmod((reset + 135) // model.BATCH_SAMPLES, model.BATCHES_PER_GROUP)
+    case.write_finger(reset, 1, 4, case.finger(first, group, batch))
+
+    # finger 18 of the same user, written once the buffers hold samples again
+    later = reset + 400
+    group, batch = divmod((later + 100) // model.BATCH_SAMPLES + 1, model.BATCHES_PER_GROUP)
+    case.write_finger(later, 1, 18, case.finger(second, group, batch))
+    case.end(model.marker_sample(4) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def build_restart():
+    case = restart()
+    case.evaluate()
+    results = [item for item in case.results[0] if item.result.start > model.marker_sample(2) - 200]
+    first = [item for item in results if item.result.finger == 4]
+    if not first or min(item.window.early for item in first) <= model.marker_sample(2) + case.timing.close:
+        raise model.ModelError("finger 4 may send a result before the close that realigns its user")
+    power = {item.group: item for _, item in case.expectations if item.kind == model.KIND_POWER and item.phase == 1}
+    for group in (3, 4):
+        counted = sum(1 for item in results if item.result.group == group)
+        item = power.get(group)
+        if item is None or not item.required or item.count != (counted, counted):
+            raise model.ModelError(f"group {group} has no certain power-control decision of {counted} results: {item}")
+    return case
+
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
@@ -1739,6 +1840,8 @@ RUNS = {
     "together": build_together,
     "behind": build_behind,
     "header": build_header,
+    "inserted": build_inserted,
+    "restart": build_restart,
 }
 
 
