@@ -18,14 +18,15 @@ gds = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
-# Four more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result waits
-# at the result sender (single, together, behind), and a USER packet whose payload follows its header only after a
-# close (header).
+# Six more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result waits
+# at the result sender (single, together, behind), a USER packet whose payload follows its header only after a
+# close (header), a finger across the inserted chips of both short PN codes (inserted), and a finger written at once
+# after a core reset alone (restart).
 [[extra_bench]]
 top = "ackdet_tb"
 files = ["tb/ackdet_tb.sv"]
 plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20", "+test=behind +radio_ns=20",
-            "+test=header +radio_ns=20"]
+            "+test=header +radio_ns=20", "+test=inserted +radio_ns=20", "+test=restart +radio_ns=20"]
 
 [[mode]]
 name = "func"
