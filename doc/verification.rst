@@ -71,10 +71,10 @@ Runs
 
 Before the clock gates the runs took about 15 s of processor time together. With the gates evaluated in simulation,
 sign-off's bench check, which runs these twelve runs alone, noted 54 s and 63 s for them in two runs at the top and
-62 s at the partition, on a loaded machine, against its guide of 40 s, so its gate-level and mutant runs are
-slower. The four runs of the next section run in its coverage and mutant checks; in the top's coverage check they
-took 8 s together (``single`` 1.2 s, ``together`` 3.2 s, ``behind`` 2.2 s, ``header`` 1.6 s). A run passes only
-when its last line is ``BENCH PASS``.
+62 s at the partition, on a loaded machine, against its guide of 40 s, so its gate-level and mutant runs are slower.
+The runs of the next section run in its coverage and mutant checks. In the top's coverage check the first four took
+8 s together (``single`` 1.2 s, ``together`` 3.2 s, ``behind`` 2.2 s, ``header`` 1.6 s), and run alone ``inserted``
+took about 3 s and ``restart`` 9 s of wall time. A run passes only when its last line is ``BENCH PASS``.
 
 The bench's searcher follows the rule of the interface chapter at every reset: it drops the words of the packet
 in progress that were not taken and starts again with a header. In ``links`` this drops 39 words that earlier
@@ -87,7 +87,9 @@ The registers of every lane stage have clock gates of their own, enabled exactly
 stay on the ungated clock. A slot keeps its finger until the result sender has taken its result. Three more runs
 check a lane whose last result waits at the result sender and that loads no finger after it (case G4 of the design
 review). A gate that froze such a result would leave it unsent, or send it more than once, and the decision of its
-user would change. A fourth run, ``header``, holds back the payload of a USER packet across a close.
+user would change. A fourth run, ``header``, holds back the payload of a USER packet across a close. Two more
+check the partition's short PN generators across the inserted zero (``inserted``) and a finger written as soon as
+the credits allow after a core reset alone (``restart``).
 
 .. list-table::
    :header-rows: 1
@@ -123,19 +125,41 @@ user would change. A fourth run, ``header``, holds back the payload of a USER pa
        USER packet for user 11 follows at once, and its payload, with user 11's settings again, only after the
        close of group 0, in a gap between the results of group 1. The packet takes effect with its payload, so the
        power-control decision of group 0 must count all twelve results at user 11's own setpoint
+   * - ``inserted``
+     - 20 ns
+     - one finger of user 5 on antenna 0 and a transmitter sending pilot alone, with the run of 14 zeros ending at
+       chip 300 of the in-phase code and chip 301 of the quadrature code, so that both inserted zeros fall in
+       batch 2, one at each of the lane's two code steps per cycle. The setpoint gives group 0 a power-control bit
+       of 0 that turns to 1 if batches 2 to 11 lose their pilot energy, as they do in a lane that misses the
+       inserted zeros
+   * - ``restart``
+     - 20 ns
+     - a core reset alone at sample 10,556, 200 samples before the marker of group 2, after which user 9 and its
+       finger 4 on antenna 1 are written again at once, with a start 135 samples ahead of the reset. The close of
+       group 2 realigns the user before the finger's first batch is due, so the power-control decisions of groups
+       3 and 4 must count every result of the finger (11 and 24 results with finger 18, written 400 samples
+       after the reset)
 
-The bench holds at most twelve runs, so the four are an extra bench of the same testbench, listed in the sign-off
-configuration of the top. The partition's lists ``single``, ``together`` and ``behind``; ``header`` tests the
-combiner, which the partition's bench holds as bench files, outside its draw. Sign-off runs them in its coverage
-and mutant checks, not in its bench check, and they do not count in the figures that bind at a release, which take
-the design's own bench alone. The latency check runs them as well, ``single`` and ``together`` on the RTL and on
-the synthesized and final netlists of both levels, ``behind`` and ``header`` so far on the RTL alone. The design
-review names a run ``stall`` under a credit stall, which cannot be made from the ports, and ``together`` comes as
-close as the ports allow.
+The bench holds at most twelve runs, so the six are an extra bench of the same testbench, listed in the sign-off
+configuration of the top. The partition's lists ``single``, ``together``, ``behind``, ``inserted`` and ``restart``;
+``header`` tests the combiner, which the partition's bench holds as bench files, outside its draw. Sign-off runs
+them in its coverage and mutant checks, not in its bench check, and they do not count in the figures that bind at a
+release, which take the design's own bench alone. The latency check runs them as well, ``single`` and ``together``
+on the RTL and on the synthesized and final netlists of both levels, ``behind``, ``header``, ``inserted`` and
+``restart`` so far on the RTL alone. The design review names a run ``stall`` under a credit stall, which cannot be
+made from the ports, and ``together`` comes as close as the ports allow.
 
 ``single``, ``together`` and ``behind`` place their results in one cycle only for the cycle timing of the lanes and
 the scheduler in this RTL, which the specification leaves free. The gating check (Other simulations) fails when
 one of them no longer leaves a lane idle behind a result that waited.
+
+On the RTL from before the short PN codes inserted their zero, ``inserted`` ends with ``BENCH FAIL user 5 group 0
+power-control bit 1 is wrong``. On the RTL from before the scheduler waited for the buffer writer's first word
+after a core reset, ``restart`` ends with ``BENCH FAIL user 9 group 3 result count 4, expected 11 to 11``, because
+the lane retires finger 4 as stale. Each run passes with the other fault alone. ``restart`` shows that fault only
+while the scheduler reads finger 4 after its write and before the first sample word after ready, a gap of about 30
+cycles at a radio period of 20 ns. The scheduler starts its pass at finger 0 when the partition's sweep ends, so
+the run depends on the present cycle timing as well.
 
 Timing windows
 --------------
