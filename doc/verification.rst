@@ -74,7 +74,7 @@ sign-off's bench check, which runs these twelve runs alone, noted 54 s and 63 s 
 62 s at the partition, on a loaded machine, against its guide of 40 s, so its gate-level and mutant runs are slower.
 The runs of the next section run in its coverage and mutant checks. In the top's coverage check the first four took
 8 s together (``single`` 1.2 s, ``together`` 3.2 s, ``behind`` 2.2 s, ``header`` 1.6 s), and run alone ``inserted``
-took about 3 s and ``restart`` 9 s of wall time. A run passes only when its last line is ``BENCH PASS``.
+took about 3 s and ``restart`` 39 s of wall time. A run passes only when its last line is ``BENCH PASS``.
 
 The bench's searcher follows the rule of the interface chapter at every reset: it drops the words of the packet
 in progress that were not taken and starts again with a header. In ``links`` this drops 39 words that earlier
@@ -133,9 +133,9 @@ the credits allow after a core reset alone (``restart``).
        of 0 that turns to 1 if batches 2 to 11 lose their pilot energy, as they do in a lane that misses the
        inserted zeros
    * - ``restart``
-     - 20 ns
+     - 101.725 ns
      - a core reset alone at sample 10,556, 200 samples before the marker of group 2, after which user 9 and its
-       finger 4 on antenna 1 are written again at once, with a start 135 samples ahead of the reset. The close of
+       finger 17 on antenna 1 are written again at once, with a start 135 samples ahead of the reset. The close of
        group 2 realigns the user before the finger's first batch is due, so the power-control decisions of groups
        3 and 4 must count every result of the finger (11 and 24 results with finger 18, written 400 samples
        after the reset)
@@ -156,10 +156,12 @@ one of them no longer leaves a lane idle behind a result that waited.
 On the RTL from before the short PN codes inserted their zero, ``inserted`` ends with ``BENCH FAIL user 5 group 0
 power-control bit 1 is wrong``. On the RTL from before the scheduler waited for the buffer writer's first word
 after a core reset, ``restart`` ends with ``BENCH FAIL user 9 group 3 result count 4, expected 11 to 11``, because
-the lane retires finger 4 as stale. Each run passes with the other fault alone. ``restart`` shows that fault only
-while the scheduler reads finger 4 after its write and before the first sample word after ready, a gap of about 30
-cycles at a radio period of 20 ns. The scheduler starts its pass at finger 0 when the partition's sweep ends, so
-the run depends on the present cycle timing as well.
+the lane retires finger 17 as stale. Each run passes with the other fault alone. ``restart`` shows that fault only
+while the scheduler reads the finger after its write and before the first sample word after ready. The scheduler
+starts its pass at finger 0 when the partition's sweep ends, and the gap grows with the radio period. At the rated
+radio period, the same case with the finger at index 3, 17 or 40 failed on the RTL from before the mend and at
+index 60, 90 or 120 passed. At a radio period of 20 ns only indices 3 to about 8 failed, so the run keeps the
+rated period.
 
 Timing windows
 --------------

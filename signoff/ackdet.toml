@@ -26,7 +26,7 @@ extra_rules = false
 top = "ackdet_tb"
 files = ["tb/ackdet_tb.sv"]
 plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20", "+test=behind +radio_ns=20",
-            "+test=header +radio_ns=20", "+test=inserted +radio_ns=20", "+test=restart +radio_ns=20"]
+            "+test=header +radio_ns=20", "+test=inserted +radio_ns=20", "+test=restart"]
 
 [[mode]]
 name = "func"

@@ -18,7 +18,7 @@ gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.gds"
 top = "ackdet_tb"
 files = ["rtl/common/sram_64x64.sv", "rtl/top/*.sv", "tb/ackdet_tb.sv"]
 plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20", "+test=behind +radio_ns=20",
-            "+test=inserted +radio_ns=20", "+test=restart +radio_ns=20"]
+            "+test=inserted +radio_ns=20", "+test=restart"]
 
 [[mode]]
 name = "func"

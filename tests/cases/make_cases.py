@@ -1773,31 +1773,30 @@ def build_inserted():
 
 
 def restart():
-    case = Case("restart", 20.0, seed=181)
+    case = Case("restart", RADIO_NS, seed=181)
     case.noise_bits = 3
     case.initial_phases = (2, 2, 2, 2)
 
     # The core reset comes 200 samples before the marker of group 2, at a sample time from 8,192 to 15,383. The
-    # close of group 2 then realigns the user after the writes that follow the reset and before finger 4's first
+    # close of group 2 then realigns the user after the writes that follow the reset and before finger 17's first
     # batch is due, so every result the finger sends afterwards is counted.
     reset = model.marker_sample(2) - 200
     transmitter = case.transmitter(9, pilot=8, ack=0, symbols=())
     first = case.path(1, transmitter, (reset + 135) % model.BATCH_SAMPLES, magnitude=60)
     second = case.path(1, transmitter, 70, magnitude=60)
     case.prepare_codes(6 * model.GROUP_CHIPS)
-    case.paths_by_finger = {4: first, 18: second}
+    case.paths_by_finger = {17: first, 18: second}
     case.write_user(0, 9, True, 1023, 16)
-    case.write_finger(0, 1, 4, case.finger(first, 0, 1))
+    case.write_finger(0, 1, 17, case.finger(first, 0, 1))
 
-    # After the reset the searcher writes the user and finger 4 again at once, with a start 135 samples ahead of
+    # After the reset the searcher writes the user and finger 17 again at once, with a start 135 samples ahead of
     # the reset, which a write position still at zero reads as stale. The scheduler begins its pass at finger 0
-    # when the partition's sweep ends, and at this radio period it reaches finger 4 after the finger is written
-    # but before the first sample word after ready, a gap of about 30 cycles. As in single, the placement holds
-    # only for the present cycle timing.
+    # when the partition's sweep ends, and at the rated radio period it reaches finger 17 after the finger is
+    # written and well before the first sample word after ready.
     case.core_reset(reset, hold_cycles=3)
     case.write_user(reset, 9, True, 1023, 16)
     group, batch = divmod((reset + 135) // model.BATCH_SAMPLES, model.BATCHES_PER_GROUP)
-    case.write_finger(reset, 1, 4, case.finger(first, group, batch))
+    case.write_finger(reset, 1, 17, case.finger(first, group, batch))
 
     # finger 18 of the same user, written once the buffers hold samples again
     later = reset + 400
@@ -1811,9 +1810,9 @@ def build_restart():
     case = restart()
     case.evaluate()
     results = [item for item in case.results[0] if item.result.start > model.marker_sample(2) - 200]
-    first = [item for item in results if item.result.finger == 4]
+    first = [item for item in results if item.result.finger == 17]
     if not first or min(item.window.early for item in first) <= model.marker_sample(2) + case.timing.close:
-        raise model.ModelError("finger 4 may send a result before the close that realigns its user")
+        raise model.ModelError("finger 17 may send a result before the close that realigns its user")
     power = {item.group: item for _, item in case.expectations if item.kind == model.KIND_POWER and item.phase == 1}
     for group in (3, 4):
         counted = sum(1 for item in results if item.result.group == group)
