@@ -1,4 +1,9 @@
 source $::env(PROJECT_FLOW_DIR)/global_route.tcl
+
+# The top's cells in the strip between u_antenna0 and the keep-out reach the rest only through the strip's
+# 90 um mouth at the keep-out's south-west corner, where global route left one upright track over in 14 cells
+# on Metal2, Metal4 and Metal5 (run pn-restart-1). Metal2 keeps less in reserve here than in a partition.
+set_global_routing_layer_adjustment Metal2 0.55
 source $::env(PROJECT_FLOW_DIR)/ackdet/corner_rc.tcl
 
 # diodes at hardened blocks

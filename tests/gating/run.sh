@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 # Without arguments the extra bench's runs of waiting lanes must pass on the RTL, and in each of them some lane must
 # stay idle after a result that waited at the result sender. --bad applies a patch to a copy of the RTL, by default
 # one that makes a lane's pipeline gate follow only whether the lane holds a finger, and every one of those runs
-# must then fail. The extra bench's other runs (header) test something else and are left out.
+# must then fail. The extra bench's other runs (header, inserted, restart) test something else and are left out.
 bad=0
 patch_file=tests/gating/lane_gate.patch
 case "${1:-}" in
