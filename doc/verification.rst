@@ -534,13 +534,13 @@ renames their modules so that the copy can sit beside the RTL in one miter.
    * - ``equivalence``
      - ``make proofs``
      - the RTL lane and a copy with ``lane_gate.patch`` have equal registers and outputs in every cycle, by
-       k-induction
-     - proved, 36 s
+       k-induction, with the code steps cut
+     - proved, 29 s
    * - ``early_store``
      - ``make proofs-bad``
-     - the same miter with ``early_store.patch`` gives a trace in which ``result_valid`` differs (bounded to 100
-       cycles)
-     - trace, failing at step 90, 36 s
+     - the same miter, code steps cut, with ``early_store.patch`` gives a trace in which ``result_valid`` differs
+       (bounded to 100 cycles)
+     - trace, failing at step 90, 30 s
    * - ``invariant_bad``
      - ``make proofs-bad``
      - the invariant, without the environment's own invariants, on a lane whose slot leaves ``POST`` in the last
@@ -555,7 +555,12 @@ not a fault, and no run can fail on it. The invariant of the ``lane_post`` envir
 task assumes the assertions of the invariant task, which are proved for the same lane from reset, so that one
 induction step suffices. With the copy of ``early_store.patch`` in its place, that induction fails.
 
-In the ``early_store`` trace the last step of ``lane_post`` comes at step 85, and the result is valid from step 86
+The miter cuts every code step (``lane_code_step``) to a free value and assumes only that the two lanes' steps give
+the same next state when their code registers are equal. The proof then covers any code step function, the RTL's
+among them. Without the cut, the induction step on the short PN steps with their inserted zero ran past the
+time-out of 600 s with z3 and with yices, where the steps without it had taken 29 s.
+
+In the ``early_store`` trace, read before the code steps were cut (the task still fails at step 90), the last step of ``lane_post`` comes at step 85, and the result is valid from step 86
 with ``result_ready`` low until step 88. Meanwhile the patched slot stores its finger (``STORE`` at step 86, grant
 at step 87, ``LEAVE`` at step 88), so at step 89, when ``result_ready`` is high, the patched lane holds no finger
 and its result stage is not clocked. At step 90 the RTL has dropped ``result_valid`` while the copy still shows it,

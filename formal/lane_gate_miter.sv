@@ -88,6 +88,21 @@ module lane_gate_miter (
   always_comb
     assert (result_valid == `ORIGINAL.result_valid);
 
+`ifdef CODE_STEPS_CUT
+  // The code steps are cut (lane_gate.sby), so each gives any value, and the same value in both lanes for the
+  // same state. Equivalence then holds for every code step function, the RTL's among them.
+  for (genvar s = 0; s < 2; s++) begin : g_code_step
+    always_comb begin
+      if (patched.g_slot[s].u_context.pn_i == `ORIGINAL.lane.g_slot[s].u_context.pn_i)
+        assume (patched.g_slot[s].u_context.next_pn_i == `ORIGINAL.lane.g_slot[s].u_context.next_pn_i);
+      if (patched.g_slot[s].u_context.pn_q == `ORIGINAL.lane.g_slot[s].u_context.pn_q)
+        assume (patched.g_slot[s].u_context.next_pn_q == `ORIGINAL.lane.g_slot[s].u_context.next_pn_q);
+      if (patched.g_slot[s].u_context.long_code == `ORIGINAL.lane.g_slot[s].u_context.long_code)
+        assume (patched.g_slot[s].u_context.next_long_code == `ORIGINAL.lane.g_slot[s].u_context.next_long_code);
+    end
+  end
+`endif
+
   // every register of the two lanes
   logic [1:0] same_context;
   logic       same_registers;
