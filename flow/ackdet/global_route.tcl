@@ -102,3 +102,32 @@ if {$diodes} {
     utl::report "global route: $block_diodes diodes at the pins of hardened blocks, $sram_diodes at SRAM inputs,\
         [expr {$diodes - $block_diodes - $sram_diodes}] at input pins"
 }
+
+# no single-strength buffer at an SRAM input
+# The user-state SRAMs' inputs sit on their bottom edges, where detailed routing can lay a net well beyond its
+# global route. One sg13g2_buf_1 that global route estimated below 0.25 ns drove 60 fF after routing, and sign-off
+# read 0.5954 ns at u_combiner.u_ack_state.u_macro/A_DIN[39] against the view's limit of 0.5952 ns (run
+# pn-restart-1). Every such buffer is sized up ahead of the repairs of this stage, which then see it.
+set sized 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1"} {
+                replace_cell [[$driver getInst] getName] sg13g2_buf_2
+                incr sized
+            }
+        }
+    }
+}
+if {$sized} {
+    detailed_placement
+    check_placement
+}
+utl::report "global route: $sized buffers at SRAM inputs sized from sg13g2_buf_1 to sg13g2_buf_2"
