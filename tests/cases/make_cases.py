@@ -1822,6 +1822,233 @@ def build_restart():
     return case
 
 
+# Each antenna has two sets of four users with one finger each. The four fingers of a set share a path delay, so
+# they are due in the same scheduler pass and run in the two slots of both lanes. The second set is half a batch
+# later and meets the scheduler at another point of its pass.
+PERIOD_FINGERS = (40, 48)
+PERIOD_DELAYS = (100, 140, 180, 220)
+
+# The zero detect of a short PN step can fire on its own states (0 and 1) or, with bit k stuck at 0, on 1 << k and
+# (1 << k) | 1, for k from 1 to 14.
+ZERO_DETECT_STATES = {0, 1} | {1 << k for k in range(1, model.PN_WIDTH)} | {1 << k | 1 for k in range(1, model.PN_WIDTH)}
+CODE_MUTANTS = [(code, parity, bit) for code in ("pn_i", "pn_q") for parity in (0, 1)
+                for bit in (None,) + tuple(range(1, model.PN_WIDTH))]
+
+
+def zero_detect_parts(taps):
+    """The states of ZERO_DETECT_STATES in code order, from the end of the longest stretch without one, split in two
+    parts of about equal span. Each part is given by its first state and its span in chips."""
+    states = code_states(1, taps, model.PN_WIDTH, 1 << model.PN_WIDTH, model.short_step)
+    places = sorted(position for position, state in enumerate(states) if state in ZERO_DETECT_STATES)
+    count = len(places)
+    gaps = [((places[(n + 1) % count] - places[n]) % len(states), n) for n in range(count)]
+    first = (max(gaps)[1] + 1) % count
+    order = [(places[(first + n) % count] - places[first]) % len(states) for n in range(count)]
+    split = min(range(1, count), key=lambda n: max(order[n - 1], order[-1] - order[n]))
+    return ((states[places[first]], order[split - 1]),
+            (states[places[(first + split) % count]], order[-1] - order[split]))
+
+
+def chip_state(taps, state, chips):
+    """The short PN state the given number of chips before state."""
+    states = code_states(state, taps, model.PN_WIDTH, 1 << model.PN_WIDTH, model.short_step)
+    return states[-chips % len(states)]
+
+
+def mutant_bits(state, taps, chips, parity, bit):
+    """Code bits of a short PN generator whose zero detect is stuck at the code steps of the given chip parity: the
+    insertion is never made (bit None) or the detect ignores the given state bit."""
+    bits = np.empty(chips, dtype=np.int64)
+    ignored = 0 if bit is None else 1 << bit
+    for chip in range(chips):
+        bits[chip] = state & 1
+        if chip % 2 != parity:
+            run = state >> 1 == 0
+        else:
+            run = bit is not None and (state & ~ignored) >> 1 == 0
+        feedback = ((state & taps).bit_count() ^ run) & 1
+        state = state >> 1 | feedback << (model.PN_WIDTH - 1)
+    return bits
+
+
+def finger_sums(case, path, results, pn_i, pn_q):
+    """Sums of a finger's batches, taken from its results, with the given code bits of every chip."""
+    long_bits = code_bits(case.transmitters[path.transmitter].long_code, model.LONG_CODE_TAPS,
+                          model.LONG_CODE_WIDTH, len(pn_i))
+    chips = np.array([(item.result.start - path.delay) // 2 for item in results])
+    span = chips[:, None] + np.arange(model.BATCH_CHIPS)[None, :]
+    on_time = case.streams[path.antenna][2 * span + path.delay]
+    on_time_i, on_time_q = model.sample_parts(on_time)
+    sign_i = 1 - 2 * (pn_i[span] ^ long_bits[span])
+    sign_q = 1 - 2 * (pn_q[span] ^ long_bits[span])
+    chip_i = sign_i * on_time_i + sign_q * on_time_q
+    chip_q = sign_i * on_time_q - sign_q * on_time_i
+    k = np.arange(model.BATCH_CHIPS)
+    ack_walsh = 1 - 2 * (k >> 2 & 1)
+    noise_walsh = 1 - 2 * (k >> 3 & 1)
+    return np.stack([chip_i.sum(1), chip_q.sum(1), (ack_walsh * chip_i).sum(1), (ack_walsh * chip_q).sum(1),
+                     (noise_walsh * chip_i).sum(1), (noise_walsh * chip_q).sum(1)], axis=1)
+
+
+def finger_rerun(results, sums):
+    pilot_i = pilot_q = 0
+    changed = []
+    for item, row in zip(results, sums):
+        soft, pilot_energy, noise_energy, pilot_i, pilot_q = model.post_process([int(v) for v in row], pilot_i, pilot_q)
+        changed.append(dataclasses.replace(item, result=dataclasses.replace(
+            item.result, soft=soft, pilot_energy=pilot_energy, noise_energy=noise_energy)))
+    return changed
+
+
+def power_groups(items):
+    by_group = {}
+    for item in items:
+        near = item.result.start // (2 * model.GROUP_CHIPS)
+        by_group.setdefault(near - (near - item.result.group) % 16, []).append(item)
+    return by_group
+
+
+def period(part, odd, settings=None):
+    settings = settings or {}
+    name = ("period_first", "period_second")[part] + ("_odd" if odd else "")
+    case = Case(name, 20.0, seed=191 + 2 * part + odd)
+    case.noise_bits = 6
+    case.initial_phases = (2, 2, 2, 2)
+
+    # A run holds at most 16 groups of power-control decisions, so the states of ZERO_DETECT_STATES are split over
+    # two runs. Each part of both codes lies from chip 2 on, or from chip 3 in the odd run, so every state meets the
+    # other code step of the cycle in the odd run. The run ends after the close of the group that follows the
+    # last state.
+    last = 0
+    case.zero_spans = {}
+    for code, taps in (("pn_i", model.PN_I_TAPS), ("pn_q", model.PN_Q_TAPS)):
+        state, span = zero_detect_parts(taps)[part]
+        setattr(case, code, chip_state(taps, state, 2 + odd))
+        case.zero_spans[code] = range(2 + odd, 3 + odd + span)
+        last = max(last, 2 + odd + span)
+    last_group = last // model.GROUP_CHIPS + 1
+
+    paths = {}
+    for antenna, delay in enumerate(PERIOD_DELAYS):
+        for offset, first in enumerate(PERIOD_FINGERS):
+            for slot in range(4):
+                user = 32 + 8 * antenna + 4 * offset + slot
+                transmitter = case.transmitter(user, pilot=8, ack=0, symbols=())
+                paths[(antenna, first + slot)] = case.path(antenna, transmitter, delay + 128 * offset, magnitude=80)
+    case.prepare_codes(model.BATCH_CHIPS)
+    case.paths_by_finger = paths
+    for path in paths.values():
+        user = case.transmitters[path.transmitter].user
+        threshold, setpoint = settings.get(user, (1023, 16))
+        case.write_user(0, user, True, threshold, setpoint)
+    for (antenna, index), path in paths.items():
+        case.write_finger(0, antenna, index, case.finger(path, 0, 0))
+    case.end(model.marker_sample(last_group) + case.timing.close + case.timing.drain + 40)
+    return case
+
+
+def period_mutants(case):
+    """The mutants of CODE_MUTANTS whose states fall on their code step within the run's part."""
+    mutants = []
+    for code, parity, bit in CODE_MUTANTS:
+        taps = model.PN_I_TAPS if code == "pn_i" else model.PN_Q_TAPS
+        span = case.zero_spans[code]
+        states = code_states(getattr(case, code), taps, model.PN_WIDTH, span.stop, model.short_step)
+        fires = {0, 1} if bit is None else {1 << bit, 1 << bit | 1}
+        if any(states[chip] in fires and chip % 2 == parity for chip in span):
+            mutants.append((code, parity, bit))
+    return mutants
+
+
+def period_missed(case, setpoints, mutants):
+    """For each mutant, the users whose power-control decisions it does not turn when it acts on their finger."""
+    chips = case.length // 2 + 1
+    codes = {"pn_i": (case.pn_i, model.PN_I_TAPS), "pn_q": (case.pn_q, model.PN_Q_TAPS)}
+    normal = {code: code_bits(state, taps, model.PN_WIDTH, chips, model.short_step)
+              for code, (state, taps) in codes.items()}
+    expected = {(item.user, item.earliest): item for _, item in case.expectations if item.kind == model.KIND_POWER}
+    missed = {}
+    for code, parity, bit in mutants:
+        state, taps = codes[code]
+        bits = dict(normal, **{code: mutant_bits(state, taps, chips, parity, bit)})
+        missed[(code, parity, bit)] = set(setpoints)
+        for user, setpoint in setpoints.items():
+            mine = sorted((item for item in case.results[0] if item.result.user == user),
+                          key=lambda item: item.result.start)
+            path = case.paths_by_finger[(mine[0].result.antenna, mine[0].result.finger)]
+            changed = finger_rerun(mine, finger_sums(case, path, mine, bits["pn_i"], bits["pn_q"]))
+            for group, items in power_groups(changed).items():
+                item = expected.get((user, model.marker_sample(group)))
+                if item is not None and item.required and not set(model.power_bound(items, setpoint)[1]) & set(item.raises):
+                    missed[(code, parity, bit)].discard(user)
+                    break
+    return missed
+
+
+def power_sums(items, setpoints):
+    """Power-control sums of a group's results at every setpoint given."""
+    pilot = sum(item.result.pilot_energy for item in items)
+    noise = np.array([item.result.noise_energy for item in items])
+    return pilot - ((setpoints[:, None] * noise[None, :]) >> 4).sum(axis=1)
+
+
+def period_setpoint(case, user, mutants):
+    """The setpoint at the middle of the widest range at which every mutant turns one of the user's required
+    power-control decisions when it acts on the user's finger."""
+    chips = case.length // 2 + 1
+    codes = {"pn_i": (case.pn_i, model.PN_I_TAPS), "pn_q": (case.pn_q, model.PN_Q_TAPS)}
+    normal = {code: code_bits(state, taps, model.PN_WIDTH, chips, model.short_step)
+              for code, (state, taps) in codes.items()}
+    required = {item.earliest for _, item in case.expectations if item.kind == model.KIND_POWER
+                and item.user == user and item.required}
+    mine = sorted((item for item in case.results[0] if item.result.user == user), key=lambda item: item.result.start)
+    if any(item.optional and model.marker_sample(group) in required
+           for group, items in power_groups(mine).items() for item in items):
+        raise model.ModelError(f"user {user} has results that may not count")
+    path = case.paths_by_finger[(mine[0].result.antenna, mine[0].result.finger)]
+    setpoints = np.arange(1, 4096)
+    groups = {group: power_sums(items, setpoints) < 0 for group, items in power_groups(mine).items()
+              if model.marker_sample(group) in required}
+    caught = np.ones(len(setpoints), dtype=bool)
+    for code, parity, bit in mutants:
+        state, taps = codes[code]
+        bits = dict(normal, **{code: mutant_bits(state, taps, chips, parity, bit)})
+        changed = finger_rerun(mine, finger_sums(case, path, mine, bits["pn_i"], bits["pn_q"]))
+        turned = np.zeros(len(setpoints), dtype=bool)
+        for group, items in power_groups(changed).items():
+            if group in groups:
+                turned |= groups[group] != (power_sums(items, setpoints) < 0)
+        caught &= turned
+    edges = np.flatnonzero(np.diff(np.concatenate(([0], caught.astype(int), [0]))))
+    if not len(edges):
+        raise model.ModelError(f"no setpoint lets every mutant turn a decision of user {user}")
+    start, stop = max(zip(edges[::2], edges[1::2]), key=lambda run: run[1] - run[0])
+    return int(setpoints[(start + stop - 1) // 2])
+
+
+def build_period(part, odd):
+    draft = period(part, odd)
+    draft.evaluate()
+    mutants = period_mutants(draft)
+    settings = {}
+    setpoints = {}
+    for path in draft.paths:
+        user = draft.transmitters[path.transmitter].user
+        setpoints[user] = period_setpoint(draft, user, mutants)
+        settings[user] = (1023, setpoints[user])
+    case = period(part, odd, settings)
+    case.evaluate()
+
+    # A mutant whose states fall on its code step within the part must turn a decision of every user, whichever
+    # lane and slot run the user's finger, and every mutant must be one of those in one of the four runs.
+    for mutant, users in period_missed(case, setpoints, mutants).items():
+        if users:
+            raise model.ModelError(f"mutant {mutant} turns no decision of the users {sorted(users)}")
+    covered = {mutant for other in range(4) for mutant in period_mutants(period(other // 2, other % 2 == 1))}
+    if set(CODE_MUTANTS) - covered:
+        raise model.ModelError(f"the mutants {sorted(set(CODE_MUTANTS) - covered, key=str)} act in no run")
+    return case
+
 RUNS = {
     "workload": build_workload,
     "channels": build_channels,
@@ -1841,6 +2068,10 @@ RUNS = {
     "header": build_header,
     "inserted": build_inserted,
     "restart": build_restart,
+    "period_first": lambda: build_period(0, False),
+    "period_first_odd": lambda: build_period(0, True),
+    "period_second": lambda: build_period(1, False),
+    "period_second_odd": lambda: build_period(1, True),
 }
 
 
