@@ -2,24 +2,33 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# The mutants in gating logic that survived the draws of the top and the partition, each applied by a patch to a
-# copy of the RTL.
+# The mutants in gating logic and in the short PN code steps that survived the draws of the top and the partition,
+# each applied by a patch to a copy of the RTL.
 # Each run below must pass on the RTL and fail, or hang for 600 s, with its patch. The runs must be listed in the
 # extra bench of signoff/ackdet.toml, so that this checks the runs that sign-off makes.
-patches=(tests/survivors/total_gate.patch tests/survivors/setpoint_copy.patch tests/survivors/total_reset.patch)
+patches=(tests/survivors/total_gate.patch tests/survivors/setpoint_copy.patch tests/survivors/total_reset.patch
+         tests/survivors/pn_q_run.patch tests/survivors/pn_i_bit.patch)
 declare -A run_of=(
   [tests/survivors/total_gate.patch]="+test=behind +radio_ns=20"
   [tests/survivors/setpoint_copy.patch]="+test=header +radio_ns=20"
   [tests/survivors/total_reset.patch]="+test=single +radio_ns=20"
+  [tests/survivors/pn_q_run.patch]="+test=period_second +radio_ns=20"
+  [tests/survivors/pn_i_bit.patch]="+test=period_first +radio_ns=20"
 )
-# The patches in lane_post choose their instances by hierarchical name, so each instance must say so exactly once at
-# the start of the run. The last one names lane 1 of every partition, one line each.
+# The patches choose their instances by hierarchical name, so each instance must say so exactly once at the start of
+# the run. Those after the first name one lane, or one slot of a lane, in every partition, one line each.
 declare -A says=(
   [tests/survivors/total_gate.patch]="mutant: u_gate_total enable stuck at 1 in ackdet_tb.dut.u_antenna3.g_lane[0].u_lane.u_post"
   [tests/survivors/total_reset.patch]="mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna0.g_lane[1].u_lane.u_post
 mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna1.g_lane[1].u_lane.u_post
 mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna2.g_lane[1].u_lane.u_post
 mutant: u_gate_total reset term stuck at 1 in ackdet_tb.dut.u_antenna3.g_lane[1].u_lane.u_post"
+  [tests/survivors/pn_q_run.patch]="$(for a in 0 1 2 3; do
+    echo "mutant: state_run stuck at 0 in ackdet_tb.dut.u_antenna$a.g_lane[1].u_lane.g_slot[0].u_context.u_step_pn_q"
+  done)"
+  [tests/survivors/pn_i_bit.patch]="$(for a in 0 1 2 3; do
+    echo "mutant: state[9] stuck at 0 in the zero detect of state_run in ackdet_tb.dut.u_antenna$a.g_lane[0].u_lane.g_slot[1].u_context.u_step_pn_i"
+  done)"
 )
 
 mapfile -t listed < <(python3 -c '
