@@ -18,15 +18,18 @@ gds = "build/flow/results/ihp-sg13g2/ackdet/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
-# Six more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result waits
+# Ten more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result waits
 # at the result sender (single, together, behind), a USER packet whose payload follows its header only after a
-# close (header), a finger across the inserted chips of both short PN codes (inserted), and a finger written at once
-# after a core reset alone (restart).
+# close (header), a finger across the inserted chips of both short PN codes (inserted), a finger written at once
+# after a core reset alone (restart), and every lane slot across the states that a short PN zero detect can
+# mistake, at both code steps (period_first, period_second and their odd runs).
 [[extra_bench]]
 top = "ackdet_tb"
 files = ["tb/ackdet_tb.sv"]
 plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20", "+test=behind +radio_ns=20",
-            "+test=header +radio_ns=20", "+test=inserted +radio_ns=20", "+test=restart"]
+            "+test=header +radio_ns=20", "+test=inserted +radio_ns=20", "+test=restart",
+            "+test=period_first +radio_ns=20", "+test=period_first_odd +radio_ns=20",
+            "+test=period_second +radio_ns=20", "+test=period_second_odd +radio_ns=20"]
 
 [[mode]]
 name = "func"

@@ -10,15 +10,18 @@ synth = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ackdet_antenna/$variant/6_final.gds"
 
-# Five more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result
+# Nine more runs of the design's bench, which already holds the twelve runs allowed: lanes whose last result
 # waits at the result sender (single, together, behind), a finger across the inserted chips of both short PN codes
-# (inserted), and a finger written at once after a core reset alone (restart). The top's run header tests the
-# combiner, which is part of this bench, and is left out.
+# (inserted), a finger written at once after a core reset alone (restart), and every lane slot across the states
+# that a short PN zero detect can mistake, at both code steps (period_first, period_second and their odd runs).
+# The top's run header tests the combiner, which is part of this bench, and is left out.
 [[extra_bench]]
 top = "ackdet_tb"
 files = ["rtl/common/sram_64x64.sv", "rtl/top/*.sv", "tb/ackdet_tb.sv"]
 plusargs = ["+test=single +radio_ns=20", "+test=together +radio_ns=20", "+test=behind +radio_ns=20",
-            "+test=inserted +radio_ns=20", "+test=restart"]
+            "+test=inserted +radio_ns=20", "+test=restart", "+test=period_first +radio_ns=20",
+            "+test=period_first_odd +radio_ns=20", "+test=period_second +radio_ns=20",
+            "+test=period_second_odd +radio_ns=20"]
 
 [[mode]]
 name = "func"
