@@ -74,7 +74,8 @@ sign-off's bench check, which runs these twelve runs alone, noted 54 s and 63 s 
 62 s at the partition, on a loaded machine, against its guide of 40 s, so its gate-level and mutant runs are slower.
 The runs of the next section run in its coverage and mutant checks. In the top's coverage check the first four took
 8 s together (``single`` 1.2 s, ``together`` 3.2 s, ``behind`` 2.2 s, ``header`` 1.6 s), and run alone ``inserted``
-took about 3 s and ``restart`` 39 s of wall time. A run passes only when its last line is ``BENCH PASS``.
+took about 3 s and ``restart`` 39 s of wall time. Each of the four ``period`` runs took 22 s to 26 s of wall time
+on the RTL, with three or four runs at once (about 0.3 million core cycles each). A run passes only when its last line is ``BENCH PASS``.
 
 The bench's searcher follows the rule of the interface chapter at every reset: it drops the words of the packet
 in progress that were not taken and starts again with a header. In ``links`` this drops 39 words that earlier
@@ -89,7 +90,28 @@ check a lane whose last result waits at the result sender and that loads no fing
 review). A gate that froze such a result would leave it unsent, or send it more than once, and the decision of its
 user would change. A fourth run, ``header``, holds back the payload of a USER packet across a close. Two more
 check the partition's short PN generators across the inserted zero (``inserted``) and a finger written as soon as
-the credits allow after a core reset alone (``restart``).
+the credits allow after a core reset alone (``restart``). The last four take every lane slot of every partition
+across each state at which a short PN zero detect with one bit stuck at 0 would fire, and across the run of zeros,
+at both code steps of the cycle.
+
+The zero detect of a code step fires on states 0 and 1. With state bit ``k`` stuck at 0 it also fires on
+``1 << k`` and ``(1 << k) | 1``, for ``k`` from 1 to 14, so 30 states of each code matter. In code order they span
+27,735 chips of the in-phase code and 24,780 of the quadrature code. A run must stay within 16 groups of
+power-control decisions, because the bench tells the decisions of a group apart only modulo 16, so the states are
+split into two parts of about equal span (12,654 and 13,770 chips in-phase, 10,131 and 12,001 quadrature).
+``period_first`` and ``period_second`` start each part of both codes at chip 2. Their odd runs start it at chip 3,
+so every state meets the other code step. Each run ends after the close of the group that follows its last state.
+
+Each antenna carries eight users with one finger each, in two sets of four (fingers 40 to 43 and 48 to 51). The
+fingers of a set share a path, so they are due in the same scheduler pass, and the second set's path is 128 samples
+later, so it meets the scheduler at another point of its pass. A probe in a copy of the RTL, not kept, showed
+``period_first`` placing fingers 40, 41, 42 and 43 in lane 0 slot 0, lane 1 slot 0, lane 0 slot 1 and lane 1 slot
+1 on every partition, and the second set likewise. Each finger kept its slot in at least 118 of its 126 batches. A finger whose code diverges keeps a pilot energy only from its
+code that still matches, about a quarter of its own. The generator reruns the model with each of the 60 mutants of
+the code steps (two codes, two steps, the run of zeros never inserted and 14 stuck bits) and sets each user's
+setpoint to the middle of the widest range in which every mutant whose states fall within the run's part turns one
+of the user's required power-control decisions. It fails when a mutant turns no decision of some user, or when a
+mutant falls within no run.
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +161,24 @@ the credits allow after a core reset alone (``restart``).
        group 2 realigns the user before the finger's first batch is due, so the power-control decisions of groups
        3 and 4 must count every result of the finger (11 and 24 results with finger 18, written 400 samples
        after the reset)
+   * - ``period_first``
+     - 20 ns
+     - the first part of the states that a zero detect can mistake, from chip 2 of both codes, with eight users of
+       one finger each on every antenna and decisions through group 9 (32,431 samples)
+   * - ``period_first_odd``
+     - 20 ns
+     - the states of ``period_first`` one chip later, from chip 3
+   * - ``period_second``
+     - 20 ns
+     - the second part, from chip 2, with the run of zeros of both codes, and decisions through group 9 (32,431
+       samples)
+   * - ``period_second_odd``
+     - 20 ns
+     - the states of ``period_second`` one chip later, from chip 3
 
-The bench holds at most twelve runs, so the six are an extra bench of the same testbench, listed in the sign-off
-configuration of the top. The partition's lists ``single``, ``together``, ``behind``, ``inserted`` and ``restart``;
+The bench holds at most twelve runs, so the ten are an extra bench of the same testbench, listed in the sign-off
+configuration of the top. The partition's lists ``single``, ``together``, ``behind``, ``inserted``, ``restart`` and
+the four ``period`` runs;
 ``header`` tests the combiner, which the partition's bench holds as bench files, outside its draw. Sign-off runs
 them in its coverage and mutant checks, not in its bench check, and they do not count in the figures that bind at a
 release, which take the design's own bench alone. The latency check runs them as well, ``single`` and ``together``
@@ -365,7 +402,14 @@ the wait, its Q product alone, and user 3's ACK outcome is then lost at the clos
 results in ``together`` and in ``behind``, none of which waits (same monitor), and none in ``header``, so those three
 runs pass with the mutant.
 
-``tests/survivors/run.sh`` (``make survivors``) shows all three. It applies each mutant to a copy of the RTL by a
+The partition's draw also left two survivors in the short PN code steps. Survivor 3 holds ``state_run`` of
+``u_step_pn_q`` at 0 in lane 1 slot 0, so the quadrature zero is never inserted there at an even chip. Survivor 20
+holds ``state[9]`` at 0 in the zero detect of ``state_run`` of ``u_step_pn_i`` in lane 0 slot 1, a false insertion
+when the in-phase state is ``15'h200`` or ``15'h201`` at an even chip. ``inserted`` runs one finger, in lane 0 slot
+0, and no run passed the in-phase state ``15'h200`` or ``15'h201``. ``period_second`` catches survivor 3 and
+``period_first`` survivor 20.
+
+``tests/survivors/run.sh`` (``make survivors``) shows all five. It applies each mutant to a copy of the RTL by a
 patch:
 
 - ``tests/survivors/total_gate.patch``, which acts in lane 0 of ``u_antenna3`` alone, chosen by its hierarchical
@@ -374,10 +418,14 @@ patch:
 - ``tests/survivors/total_reset.patch``, which acts in every instance whose hierarchical name ends in
   ``g_lane[1].u_lane.u_post``, as the partition's mutant does in the top's bench, and says so once for each of
   the four instances
+- ``tests/survivors/pn_q_run.patch`` and ``tests/survivors/pn_i_bit.patch``, which act in every instance whose
+  name ends in ``g_lane[1].u_lane.g_slot[0].u_context.u_step_pn_q`` or
+  ``g_lane[0].u_lane.g_slot[1].u_context.u_step_pn_i``, and say so once for each of the four
 
 It builds the bench in Verilator with the kit gate's model, as the gating check does, and passes when ``behind``,
-``header`` and ``single`` pass on the RTL and each fails with its patch, with the lines above. It passed in 1 min
-21 s, with four build threads, and ``make signoff`` and CI run it. In builds that were not kept, the first patch
+``header``, ``single``, ``period_second`` and ``period_first`` pass on the RTL and each fails with its patch, with
+the lines above. With five patches it passed in 3 min
+16 s, with four build threads, and ``make signoff`` and CI run it. In builds that were not kept, the first patch
 moved to lane 0 of each other partition also fails ``behind`` (users 5, 6 and 7), and moved to lane 1 of
 ``u_antenna0`` it fails ``single``, through user 3. With the patches as drawn, ``single`` and ``together`` pass with
 the first, ``interrupt`` with the second, each of ``behind`` and ``header`` with the other's patch, and
@@ -416,6 +464,13 @@ Known weaknesses
   scheduler in this RTL. A change that moves them off their case is reported by the gating check's monitor, and
   the runs must then be placed again. ``behind`` and ``single`` may then no longer catch a total gate stuck open
   (Surviving mutants), and the survivors check then fails.
+- The ``period`` runs reach each lane slot only while the scheduler places a set of four fingers in the order that
+  the probe saw. A finger whose set is split over two passes runs that batch in another slot, which happened in up
+  to 8 of 126 batches per finger, and a state crossed in such a batch is then covered in that slot by the other set
+  alone. The generator checks each mutant against every user's finger, not against the slot that runs it.
+- The ``period`` runs see only the power-control bit. A diverged code keeps the other code's half of the pilot, so a
+  decision turns only with the setpoints chosen for these cases, and a mutant that fires in a group's last batches
+  is caught by the following group alone.
 - ``header`` holds one USER header across one close, so it catches a stuck setpoint-copy gate of user 11 alone.
   The same fault in the copy of another user needs a header of that user held across a close of its own, and the
   draw may pick any of the 64 copies.

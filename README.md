@@ -97,7 +97,8 @@ clock trunk that routed around the partitions (record top-trunk); the reset term
 partition's gate enables, which left gated registers unreset in simulation from a random start (record
 gated-top-1); a port register re-hung outside its gate's subtree; the top's hold repair that stalled on a scan
 input, and the delay cells that then overflowed global route (records release-1.1-2 and top-scan-delay); the three
-mutants that survived in gating logic, now caught by `behind`, `header` and `single` (`make survivors`); the lane-gate patch
+mutants that survived in gating logic, now caught by `behind`, `header` and `single`, and the two in the short PN
+code steps, caught by `period_second` and `period_first` (`make survivors`); the lane-gate patch
 of G4 proved equivalent to the RTL and the early-store patch caught, by formal tasks (`make proofs`); the budget
 chapter names the run that made its flat results, so a build leaves the checkout unchanged; the antenna areas
 stated as the views hold them; the partition's Liberty view compared with flat timing on every port path (record
@@ -218,7 +219,7 @@ packages it needs and checks that the rest is present.
 | `make handoff` | the hand-off views of both levels under `build/handoff` (after `make signoff`) |
 | `make latency` | the result latency check on the RTL and on the synthesized and final netlists of both levels, and its delayed-write build (after `make signoff`) |
 | `make gating`, `make gating-bad` | the extra bench's runs of waiting lanes on the RTL, in which a lane must stay idle after a result that waited at the result sender, and the two lane-gate patches that each of those runs must catch (`gating-bad` fails today, see the open list) |
-| `make survivors` | the three mutants in gating logic that survived the draws of the top and the partition, each applied to a copy of the RTL, where its extra bench run (`behind`, `header`, `single`) must fail, while the runs pass on the RTL |
+| `make survivors` | the five mutants in gating logic and in the short PN code steps that survived the draws of the top and the partition, each applied to a copy of the RTL, where its extra bench run (`behind`, `header`, `single`, `period_second`, `period_first`) must fail, while the runs pass on the RTL |
 | `make random-start`, `make random-start-bad` | every bench run on the RTL from three random starts and from all ones, each of which must pass, and a patch that removes the reset term from gate enables, with which a run must fail |
 | `make reset-term`, `make reset-term-bad` | a proof in Yosys that every clock gate of both levels is open while the asynchronous reset of its registers is asserted, and the random-start patch, with which exactly its nine gates must fail |
 | `make antenna-strict` | the kit's antenna rules with protection counted only from the metal that joins it, on both levels' GDS, and its bad input (after `make signoff`; both levels fail it on gates inside the lane 0 sample buffer's SRAM, see the open list) |
