@@ -613,3 +613,58 @@ decap and antenna cells. A record of each run that decided something is beside t
      - 0
      - 21,537 and 36,991 (sign-off's count)
      - 1,307,010 and 7,613,578 (die)
+   * - pn-restart-1
+     - d4bb746, 33011cb
+     - ``ackdet_antenna``
+     - sign-off: FAIL on mutants (83.3%, two survivors in the inserted zero's logic) and record (record pn-restart-1)
+     - +1.276 (signoff)
+     - 0.00
+     - +0.070 (signoff)
+     - 0
+     - 0
+     - 21,654 (sign-off's count)
+     - 1,313,205 (die)
+   * - pn-restart-1
+     - d4bb746
+     - ``ackdet``
+     - global route: GRT-0116 at the mouth of the strip beside the keep-out (record pn-restart-1)
+     -
+     -
+     -
+     - 14
+     -
+     -
+     -
+   * - pn-restart-1, region adjustment
+     - uncommitted trial
+     - ``ackdet``
+     - global route: GRT-0116, derated resources above the original ones (record pn-restart-1)
+     -
+     -
+     -
+     - 753
+     -
+     -
+     -
+   * - pn-restart-1, Metal2 0.55
+     - 33011cb
+     - ``ackdet``
+     - sign-off: FAIL on one SRAM input's slew, 0.5954 ns against 0.5952 ns (record pn-restart-1)
+     - +0.091 (signoff)
+     - 0.00
+     - +0.143 (signoff)
+     - 0
+     - 0
+     - 38,009 (sign-off's count)
+     - 7,646,825 (die)
+   * - pn-restart-2
+     - 39b2177 (top), 0cfb7e6 (bench)
+     - both levels
+     - sign-off: SIGNOFF PASS at both levels, every project script passed (record pn-restart-2)
+     - +1.276, +0.234 (signoff)
+     - 0.00
+     - +0.070, +0.117 (signoff)
+     - 0
+     - 0
+     - 21,654 and 37,974 (sign-off's count)
+     - 1,313,205 and 7,646,825 (die)

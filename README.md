@@ -7,43 +7,111 @@ finger lanes. The top (`ackdet`) decodes configuration packets from the searcher
 across antennas in two user-state memories, ends each ACK early when its sum crosses a threshold, and makes one
 power-control decision per user every 1.25 ms.
 
-![the routed, gated top level of run release-1.1-3](runs/ackdet_gated_route.png)
+![the routed, gated top level of run pn-restart-2](runs/ackdet_gated_route.png)
 
-**Status: release 1.1 is signed off at both levels.** Release 1.1 gates the core clock by register group. A clean
-checkout of commit b252a6e gave SIGNOFF PASS at both levels, also under `signoff run --release`, with the release's
-power and cell goals judged (run release-1.1-3). A second, uninterrupted clean clone of the tagged commit
-repeated every sign-off figure and left the checkout unchanged. The top with its four partitions takes 125.72 mW (release 1.0:
-200.05 mW) and the partition 24.32 mW (33.75 mW). The release is tagged `v1.1`. Release 1.0 is commit 1021a13
-(tag `v1.0`). The list of open items (`signoff/pending`) is empty.
+**Status: the design with its two mends after release 1.1 is signed off at both levels (run pn-restart-2).** The
+short PN generators now insert the zero after the run of 14 zeros, so their period is 32,768 chips, and after a
+core reset alone no finger is due until the buffer writer has written its first word, so fingers written at once
+are no longer cleared as stale. Both levels gave SIGNOFF PASS and every project script that `make signoff` runs
+passed, flat timing now among them with a check of its own on negative slack. The build was made in one build
+folder from an empty start, with the top built again from global route after two flow changes (section Mends
+after release 1.1). A clean checkout of the last commit was not built in one uninterrupted `make -j2 signoff`, and
+`signoff run --release` was not run. Release 1.1 (tag `v1.1`, run release-1.1-3) and release 1.0 (tag `v1.0`,
+commit 1021a13) hold both faults. The list of open items (`signoff/pending`) is empty.
 
-![the routed, gated partition of run release-1.1-3](runs/ackdet_antenna_gated_route.png)
+![the routed, gated partition of run pn-restart-2](runs/ackdet_antenna_gated_route.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns (115 MHz) | setup +1.462 ns, hold +0.031 ns, both modes, every corner | release-1.1-3 |
-| core clock, top | 8.695 ns (115 MHz) | setup +0.587 ns, hold +0.075 ns, both modes, every corner | release-1.1-3 |
-| port-register clock skew, top | within 0.5 ns of the mean | 0.354 ns | release-1.1-3 |
-| flat timing, both levels, four instances | no negative slack | setup +0.432 ns (func, slow), hold +0.001 ns (fast) | make flat-timing in release-1.1-3 |
-| result latency without contention | within 6 cycles | 6 cycles for every result that met no other request, on RTL and on the synthesized and final netlists of both levels | make latency in release-1.1-3 |
-| placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +1.06 ns, top +0.74 ns | release-1.1-3 |
-| fingers carried in the workload | 1,024 | 1,024 | bench `test=workload`, release-1.1-3 |
-| lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload`, release-1.1-3 |
-| partition utilization | 52% | 52.4% as placed | make check-floorplan in release-1.1-3 |
-| cells as placed | about 141,000 (first plan 76,000); release 1.1: at most 22,150 (partition) and 41,180 (top) by sign-off's count | 4 x 21,523 + 36,359 = 122,451 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers; sign-off's count, with antenna cells, 21,537 and 36,991 | make check-targets in release-1.1-3 |
-| power, typical corner, workload | release 1.1: at most 27.0 mW (partition), 150.0 mW (top with four partitions) | 24.32 mW, 125.72 mW | release-1.1-3 |
-| outline | at most 1,369,000 um2 (partition), 7,947,000 um2 (top) | 1,307,010 um2, 7,613,578 um2 | release-1.1-3 |
-| SRAMs | 14 | 14 | release-1.1-3 (hand-off GDS read back) |
-| channels between partitions | at most 30 um | 19.74 to 20.16 um | make check-floorplan in release-1.1-3 |
-| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 865.62 um, empty | make check-floorplan in release-1.1-3 |
-| static IR drop per rail | 3% (2% partition, 1% top) | partition 0.034%, top 0.067%, 0.102% together | release-1.1-3 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 18, top 27 and 19 | release-1.1-3 |
-| coverage | 90% of lines and branches | partition 98.8% and 96.4%, top 99.2% and 97.1% | release-1.1-3 |
+| core clock, partition | 8.695 ns (115 MHz) | setup +1.276 ns, hold +0.070 ns, both modes, every corner | pn-restart-2 |
+| core clock, top | 8.695 ns (115 MHz) | setup +0.234 ns, hold +0.117 ns, both modes, every corner | pn-restart-2 |
+| port-register clock skew, top | within 0.5 ns of the mean | 0.377 ns | pn-restart-2 |
+| flat timing, both levels, four instances | no negative slack | setup +0.041 ns (func, slow), hold +0.041 ns (fast) | make flat-timing in pn-restart-2 |
+| result latency without contention | within 6 cycles | 6 cycles for every result that met no other request, on RTL and on the synthesized and final netlists of both levels | make latency in pn-restart-2 |
+| placed slow-corner WNS within 5% of the period | -0.43 ns or better | partition +1.05 ns, top +0.76 ns | pn-restart-1 (the top's placement, kept in pn-restart-2) |
+| fingers carried in the workload | 1,024 | 1,024 | bench `test=workload`, pn-restart-2 |
+| lane occupancy | 68% planned | 68.4% (configured chip work) | bench `test=workload`, pn-restart-2 |
+| partition utilization | 52% | 52.2% as placed | make check-floorplan in pn-restart-2 |
+| cells as placed | about 141,000 (first plan 76,000); release 1.1: at most 22,150 (partition) and 41,180 (top) by sign-off's count | 4 x 21,639 + 37,369 = 123,925 with `LANES` = 2, the standard cells of the final layouts other than fill, decap, tap and antenna cells, with tie cells, clock tree and all buffers; sign-off's count, with antenna cells, 21,654 and 37,974 | make check-targets in pn-restart-2 |
+| power, typical corner, workload | release 1.1: at most 27.0 mW (partition), 150.0 mW (top with four partitions) | 24.01 mW, 126.35 mW | pn-restart-2 |
+| outline | at most 1,369,000 um2 (partition), 7,947,000 um2 (top) | 1,313,205 um2, 7,646,825 um2 | pn-restart-2 |
+| SRAMs | 14 | 14, 2 in the top and 3 in each partition | pn-restart-2 (sign-off's macro checks; the hand-off GDS was read back in release-1.1-3) |
+| channels between partitions | at most 30 um | 19.74 to 20.16 um | make check-floorplan in pn-restart-2 |
+| keep-out | a fifth of the width by a quarter of the height, empty | 439.78 x 869.40 um, empty | make check-floorplan in pn-restart-2 |
+| static IR drop per rail | 3% (2% partition, 1% top) | VDD: partition 0.027%, top 0.573%, 0.600% together; VSS 0.128% together | pn-restart-2 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17, top 27 and 19 | pn-restart-2 |
+| coverage | 90% of lines and branches | partition 98.8% and 96.4%, top 99.2% and 97.1% | pn-restart-2 |
 
 Figures name the run records under `runs/`. A placed figure rests on ideal clocks and estimated wires.
 `signoff` is a tool that the project needs: it is the installed sign-off command, and only its SIGNOFF PASS counts
 as signed off.
+
+## Mends after release 1.1
+
+Two faults of release 1.1's partition RTL are mended. The short PN steps (`lane_code_step.sv`) were plain
+m-sequence steps, so every finger lost its transmitter's chip timing at the inserted chip, once every 26.67 ms. They
+now follow state 1 with the zero state and the zero state with `15'h4000` (specification, Code generators). After a
+core reset alone, `write_position` read 0 until the first sample word after ready was written, several
+microseconds after the credits return, so the scheduler and the lane took a finger written at once with a start
+from 8,193 to 15,383 as stale and cleared it. The buffer writer now sets `position_valid` with its first write, and
+the scheduler finds no finger due before it (specification, Buffer writer). The reference model and the case
+generator follow both rules, and `groups.hex`, which crosses the quadrature inserted chip, was generated again.
+The other locked cases come out byte for byte as before.
+
+Seven new extra bench runs test the mends (verification chapter). `inserted` runs a finger across both inserted
+zeros, `restart` writes finger 17 at once after a core reset at the rated radio period, and the four `period` runs
+take fingers in all four context slots of every partition through each state at which a zero detect can fire, at
+both code steps. On the RTL from before the mends, `inserted` and `restart` fail, and `period_second` and
+`period_first` catch the two short PN mutants that survived the partition's first draw (`make survivors`).
+
+Flat timing (`scripts/flat_timing.tcl`) now fails when any setup or hold WNS of any mode and corner is below 0,
+and `make flat-timing-bad` also runs the functional constraints with a core clock of 6.695 ns, which must fail on
+negative slack alone. The sample FIFO's crossing states its true reason in `signoff/ackdet_antenna.toml` and in the
+partition's constraints: a word leaves with its write pointer and is read only after the pointer has passed two
+core flops. The lane-gate equivalence proof cuts the code steps, since the uncut induction step ran past its
+time-out with the inserted zero (verification chapter).
+
+The flow changed at the top only. Global route derates Metal2 by 0.55 in place of 0.65, because the mouth of the
+strip between `u_antenna0` and the keep-out overflowed by one track in 14 cells (record pn-restart-1), and every
+`sg13g2_buf_1` that drives a user-state SRAM input is sized to `sg13g2_buf_2` before global route's repairs,
+because one of them drove 60 fF after routing and sign-off read 0.5954 ns against the view's 0.5952 ns (25
+buffers, record pn-restart-2). No ECO round was needed, and no ECO script or patch was added.
+
+| Figure | Release 1.1 (release-1.1-3) | Mended (pn-restart-2) |
+|---|---|---|
+| partition setup, hold | +1.462 ns, +0.031 ns | +1.276 ns, +0.070 ns |
+| top setup, hold | +0.587 ns, +0.075 ns | +0.234 ns, +0.117 ns |
+| flat timing, setup at slow, hold at fast | +0.432 ns, +0.001 ns | +0.041 ns, +0.041 ns |
+| partition cells, sign-off's count | 21,537 | 21,654 |
+| top cells, sign-off's count | 36,991 | 37,974 |
+| partition power, top with four partitions | 24.32 mW, 125.72 mW | 24.01 mW, 126.35 mW |
+| partition outline, top outline | 1,307,010 um2, 7,613,578 um2 | 1,313,205 um2, 7,646,825 um2 |
+| top port-register skew | 0.354 ns | 0.377 ns |
+| static IR drop, VDD, partition and top | 0.034%, 0.067% | 0.027%, 0.573% |
+| partition mutants, all and control | 26 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+
+Open after the mends:
+
+- A clean checkout of the last commit was not built and signed off in one uninterrupted `make -j2 signoff`. The
+  figures above come from one build folder that started empty, in which the top was built again from global route
+  after the two flow changes.
+- `signoff run --release` was not run. The design's own bench alone, which binds at a release, catches 83.3% of
+  the partition's draw of all modules (25 of 30, at least 85% at a release) and 80% in control, because the
+  extra bench's runs do not count there.
+- The top's setup margin fell from +0.587 ns to +0.234 ns at sign-off, and flat timing reads the same combiner
+  path (`u_combiner.s2_soft_ack[3]` to `u_combiner.s3_soft_less[14]`) at +0.041 ns on the kit's cell Liberty.
+  The path itself did not change in the RTL. Its cause was not traced.
+- The top's VDD drop rose to 0.573% at `late_leaf_branch_17`, a clock buffer in the channel between partitions at
+  (1,183, 1,014) um, within the top's 1%. Its cause was not traced.
+- `make handoff`, `make liberty-view` and `make antenna-strict` were not run on this build, so the hand-off views,
+  the Liberty view's comparison with flat timing and the strict antenna reading stand as in release-1.1-3.
+- `restart` catches the core-reset fault only while the scheduler reads the finger between its write and the first
+  sample word after ready (finger indices 3 to at least 40 at the rated radio period). The `period` runs detect a
+  diverged code through power-control decisions whose setpoints are tuned to their cases, and a finger can change
+  slot in up to 8 of 126 batches (verification chapter).
+- The open items of release 1.1 below still stand, apart from the flat hold of +0.001 ns.
 
 ## Release 1.1
 
